@@ -12,7 +12,8 @@ HANDOFF := $(BUILD)/handoff
 
 # Scan chains
 $(BUILD)/scan/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/place/$(DESIGN).odb flow/scan.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl constraints/func.sdc
+	@$(STAMP) $@ $(BUILD)/place/$(DESIGN).odb flow/scan.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
+	  constraints/func.sdc
 
 $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha $(BUILD)/place/$(DESIGN).odb
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
@@ -21,8 +22,8 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 
 # Trunk, leaf trees and repair
 $(BUILD)/clock/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/scan/$(DESIGN).odb flow/clock.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl constraints/func.sdc \
-	  constraints/shift.sdc
+	@$(STAMP) $@ $(BUILD)/scan/$(DESIGN).odb flow/clock.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
+	  constraints/func.sdc constraints/shift.sdc
 
 $(BUILD)/clock/$(DESIGN).odb: $(BUILD)/clock/inputs.sha $(BUILD)/scan/$(DESIGN).odb
 	$(OPENROAD) flow/clock.tcl 2>&1 | tee $(BUILD)/clock/clock.log
@@ -32,7 +33,8 @@ clock: $(BUILD)/clock/$(DESIGN).odb
 
 # Global and detailed routing
 $(BUILD)/route/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/clock/$(DESIGN).odb flow/route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl constraints/func.sdc
+	@$(STAMP) $@ $(BUILD)/clock/$(DESIGN).odb flow/route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
+	  constraints/func.sdc
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha $(BUILD)/clock/$(DESIGN).odb
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route/route.log
@@ -52,8 +54,8 @@ finish: $(BUILD)/final/$(DESIGN).odb
 
 # Hand-off views, each corner's parasitics and timing model in a session of its own
 $(HANDOFF)/inputs.sha: FORCE
-	@$(STAMP) $@ $(BUILD)/final/$(DESIGN).odb flow/views.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl constraints/func.sdc \
-	  constraints/shift.sdc
+	@$(STAMP) $@ $(BUILD)/final/$(DESIGN).odb flow/views.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
+	  constraints/func.sdc constraints/shift.sdc
 
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF)/inputs.sha $(BUILD)/final/$(DESIGN).odb
 	VIEW=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(HANDOFF)/views_$*.log
@@ -82,7 +84,8 @@ scan-shift: $(BUILD)/final/$(DESIGN).v
 scan-shift-broken: $(BUILD)/final/$(DESIGN).v
 	mkdir -p $(BUILD)/scan_shift_broken
 	sed '0,/\.SCD([^)]*)/s//.SCD(1'"'"'b0)/' $< > $(BUILD)/scan_shift_broken/$(DESIGN).v
-	@if scripts/scan_shift $(BUILD)/scan_shift_broken/$(DESIGN).v $(BUILD)/scan/chains.txt $(BUILD)/scan_shift_broken; then \
+	@if scripts/scan_shift $(BUILD)/scan_shift_broken/$(DESIGN).v $(BUILD)/scan/chains.txt \
+	    $(BUILD)/scan_shift_broken; then \
 	  echo "scan-shift-broken: the shift passed a cut chain"; exit 1; \
 	else \
 	  echo "scan-shift-broken: the shift failed the cut chain, as it must"; \

@@ -67,7 +67,8 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   } elseif {[string match sky130_fd_sc_hd__mux2_* $master]} {
     set functional [[$inst findITerm A0] getNet]
-    if {$functional ne "NULL" && [llength [$functional getBTerms]] && [[$inst findITerm A1] getNet] eq [$block findNet clk_core]} {
+    set test [[$inst findITerm A1] getNet]
+    if {$functional ne "NULL" && [llength [$functional getBTerms]] && $test eq [$block findNet clk_core]} {
       lappend muxes $inst
     }
   }
@@ -80,8 +81,9 @@ set core [$block getCoreArea]
 set margin [expr {round(10 * $dbu)}]
 foreach mux $muxes {
   set pin_box [[lindex [[lindex [[[$mux findITerm A0] getNet] getBTerms] 0] getBPins] 0] getBBox]
-  set x [expr {min(max([$pin_box xCenter], [$core xMin] + $margin), [$core xMax] - $margin - [[$mux getMaster] getWidth])}]
-  set y [expr {min(max([$pin_box yCenter], [$core yMin] + $margin), [$core yMax] - $margin - [[$mux getMaster] getHeight])}]
+  set master [$mux getMaster]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin] + $margin), [$core xMax] - $margin - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin] + $margin), [$core yMax] - $margin - [$master getHeight])}]
   $mux setLocation $x $y
   $mux setPlacementStatus PLACED
   if {[$mux getGroup] ne "NULL"} {
@@ -90,8 +92,9 @@ foreach mux $muxes {
   progress [format "mux %s beside its pin at (%.0f, %.0f) um" [$mux getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-# Lay out the trunk: north from the pin to the middle of the band between the SRAM rows, then east up to the first
-# macro in its way
+# Lay out the trunk
+# It runs north from the pin to the middle of the band between the SRAM rows, and then east up to the first macro in
+# its way.
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set die [$block getDieArea]
@@ -159,9 +162,10 @@ foreach gate $gates {
     }
   }
   lassign $best distance position x y
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-  set y [expr {$y == [$box yMin] ? int(ceil(double($y) / $row_height)) * $row_height : ($y / $row_height) * $row_height}]
+  set row_box [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+  set y [expr {$y == [$box yMin] ? int(ceil(double($y) / $row_height)) : $y / $row_height}]
+  set y [expr {$y * $row_height}]
   foreach row [$block getRows] {
     if {[[$row getBBox] yMin] != $y} continue
     set site [[$row getSite] getWidth]
@@ -472,7 +476,8 @@ foreach name [array names tap_target] {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[$inst isBlock] || [[$inst getMaster] isSequential] && ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {[$inst isBlock] || [$master isSequential] && ![string match *sdlclkp* [$master getName]]} {
         lappend sinks $iterm
       } else {
         lappend queue [[$inst getFirstOutput] getNet]

@@ -23,10 +23,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set dir [stage_dir route]
 
 # Reserve part of each layer for the detailed router
-# With 30% of met1 and 20% of met2 held back, the global routes left met1 with most of the wire, and the detailed
-# router's first pass ended on 54,522 violations, nearly all shorts and spacing on met1. Holding back half of met1 and
-# 40% of met2 moves wire up to met3 and met4.
-foreach {layer adjustment} {met1 0.5 met2 0.4 met3 0.15 met4 0.15} {
+# Larger reserves overflowed at the output FIFO SRAMs' top edge (met2 0.4) or left the antenna repair's jumpers no room
+# (met1 0.5, met2 0.3), so these stay small and the detailed router does more of the work.
+foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -47,26 +46,32 @@ estimate_parasitics -global_routing
 report_timing_summary $dir
 
 # Protect long nets from antenna damage
-# The SRAM views' input pins carry a gate area, so nets into the macros are protected too.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The SRAM views' input pins carry a gate area, so nets into the macros are protected too. The repair's jumpers took
+# the global router over its limit (GRT-0232) in its sixth round, so the little overflow that they leave goes to the
+# detailed router.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 global_route -start_incremental
 adopt_new_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_antennas.rpt
+global_route -end_incremental -congestion_report_file $dir/congestion_antennas.rpt -allow_congestion
 check_placement -verbose
 
 # Route in detail
+# Save the routed database before the antenna rounds, and again after them, before extraction, which drops the
+# router's patches.
 set route_options [list -output_drc $dir/drc.rpt -output_maze $dir/maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
+save_stage route
 
 # Repair the antennas that the detailed routes left, and route again, up to three times
+# The detailed router refuses guides that the global router marked as congested (DRT-0352), so the repair's own
+# rerouting is allowed to be congested here too.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   progress "antenna repair after detailed route, round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_options
 }
 check_antennas -report_file $dir/antennas.rpt
 
-# Save before extraction, which drops the router's patches
 save_stage route
 write_def $dir/$design.def

@@ -160,7 +160,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set previous ""
   set lockups 0
   set wire 0
-  set trees {}
+  set chain_trees {}
   foreach inst [lindex $chains $c] {
     if {$previous ne "" && $domain($previous) ne $domain($inst)} {
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_${c}_$lockups]
@@ -179,8 +179,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
       lassign [$inst getLocation] x1 y1
       incr wire [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     }
-    if {[lsearch -exact $trees $domain($inst)] < 0} {
-      lappend trees $domain($inst)
+    if {[lsearch -exact $chain_trees $domain($inst)] < 0} {
+      lappend chain_trees $domain($inst)
     }
     set previous_net [[$inst findITerm Q] getNet]
     set previous $inst
@@ -192,9 +192,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
   $bterm disconnect
   $bterm connect $previous_net
   set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
-  puts $report [format "%d %d %d %.0f %s" $c [llength [lindex $chains $c]] $lockups $wire_um [join $trees ,]]
+  puts $report [format "%d %d %d %.0f %s" $c [llength [lindex $chains $c]] $lockups $wire_um [join $chain_trees ,]]
   progress [format "chain %d: %d flops, %d lockup latches, %.0f um between flops, trees %s" $c \
-    [llength [lindex $chains $c]] $lockups $wire_um [join $trees " "]]
+    [llength [lindex $chains $c]] $lockups $wire_um [join $chain_trees " "]]
 }
 close $report
 
@@ -220,7 +220,8 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 adopt_new_cells
 
 # Legalize
-# The tie cells go unpadded: with conb_1 padded, detailed_placement crashes in checkPadding on these fenced groups.
+# Leave the tie cells unpadded, since detailed_placement crashes in checkPadding on these fenced groups once conb_1
+# is padded.
 detailed_placement
 check_placement -verbose
 

@@ -74,6 +74,7 @@ foreach {port insertion_limit skew_limit} {clk_core 3.5 0.6 clk_smp 3.5 0.8 clk_
 }
 
 # Arrival at each regional gate, and at the flops and SRAM clock pins behind it
+set gated {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4"} continue
   set gate_arrival [arrival [$inst findITerm CLK]]
@@ -86,16 +87,29 @@ foreach inst [$block getInsts] {
       set load [$iterm getInst]
       if {[$load isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
         lappend arrivals [arrival $iterm]
+        dict set gated [$iterm getName] 1
       } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)\w*_\d+$} [[$load getMaster] getName]]} {
         lappend queue [[$load getFirstOutput] getNet]
       }
     }
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  check [expr {$gate_arrival <= 2.0}] [format "gate %-36s clock at %.3f ns, limit 2.0 ns; %d sinks at %.3f to %.3f ns, mean %.3f" \
-    [$inst getName] $gate_arrival [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+  set sinks [format "%d sinks at %.3f to %.3f ns, mean %.3f" [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
     [tcl::mathfunc::max {*}$arrivals] $mean]
+  check [expr {$gate_arrival <= 2.0}] [format "gate %-36s clock at %.3f ns, limit 2.0 ns; %s" [$inst getName] \
+    $gate_arrival $sinks]
 }
+
+# Arrival at the free-running flops, for the record
+set arrivals {}
+foreach iterm [clock_sinks clk_core] {
+  if {![dict exists $gated [$iterm getName]]} {
+    lappend arrivals [arrival $iterm]
+  }
+}
+puts [format "check_clock_tree: free-running, %d sinks at %.3f to %.3f ns, mean %.3f" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
 if {$failures} {
   puts "check_clock_tree: $failures checks failed"

@@ -10,7 +10,8 @@ if {$kind eq "ungated"} {
   # Bypass the six layer gates: their flops take the gate's own input clock
   set bypassed 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_4" || ![string match u_layer* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master ne "sky130_fd_sc_hd__sdlclkp_4" || ![string match u_layer* [$inst getName]]} continue
     set source [[$inst findITerm CLK] getNet]
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
       if {[$iterm isInputSignal]} {
