@@ -74,7 +74,8 @@ handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOF
 
 # Picture of the routed layout
 layout-routed: finish
-	VIEW=image openroad -no_init -exit -threads $(THREADS) -gui -no_display flow/views.tcl
+	LAYOUT_KIND=routed LAYOUT_DEF=$(BUILD)/final/$(DESIGN).def LAYOUT_IMAGE=doc/layout_routed.png \
+	  klayout -b -r flow/layout_image.py
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(BUILD)/final/$(DESIGN).v

@@ -306,12 +306,6 @@ set_io_pin_constraint -pin_names [pin_list {link_* clk_lnk rst_lnk_n}] \
 set_io_pin_constraint -pin_names [pin_list {ttc_* ring_* clk_smp clk_ring rst_core_n rst_smp_n rst_ring_n
   test_mode scan_en scan_in* scan_out*}] -region bottom:$outer_channel-[expr {$west_corridor - $outer_channel}]
 
-# Fix clk_core 300 um from the south-west corner
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clk_core_offset 0] -pin_size {0.28 1.0} \
-  -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 -min_distance 2 \
-  -exclude top:* -exclude right:[expr {$keepout_y - $outer_channel}]-$height
-
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
@@ -362,5 +356,31 @@ foreach inst $layer_srams {
 
 # Build the power grid
 source flow/pdn.tcl
+
+# Keep the south pins off the grid's via stacks
+# The bottom row's ground rail lies on the die's south edge, and each met4 strap that crosses it drops a via stack
+# through met2, the south pins' layer. Pins placed on such a stack were shorted to VSS.
+set die [$block getDieArea]
+set stacks {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box yMin] <= [$die yMin]} {
+        lappend stacks [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box xMax] / double($dbu) + 1.0}]]
+      }
+    }
+  }
+}
+set exclusions {}
+foreach stack [lsort -unique $stacks] {
+  lappend exclusions -exclude bottom:[format %.2f-%.2f {*}$stack]
+}
+progress "[llength [lsort -unique $stacks]] via stacks on the south edge kept free of pins"
+
+# Fix clk_core 300 um from the south-west corner
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list $clk_core_offset 0] -pin_size {0.28 1.0} \
+  -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10 -min_distance 2 \
+  -exclude top:* -exclude right:[expr {$keepout_y - $outer_channel}]-$height {*}$exclusions
 
 save_stage floorplan

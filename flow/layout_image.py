@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Pictures of the placed and routed layout
 
 import os
 import pya
@@ -20,15 +20,17 @@ lefdef.lef_files = [
 ]
 lefdef.read_lef_with_def = False
 
-# Draw cell and macro outlines and the keep-out, without wires or grid
+# Draw cell and macro outlines and the keep-out, without the grid
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
 lefdef.produce_placement_blockages = True
 lefdef.placement_blockage_layer = "PLACEMENT_BLK"
 lefdef.produce_regions = True
 lefdef.region_layer = "REGIONS"
+# Add the signal wires for the routed picture
+routed = os.environ.get("LAYOUT_KIND", "placed") == "routed"
 for kind in ("routing", "special_routing", "pins", "obstructions", "via_geometry", "lef_pins", "labels"):
-    setattr(lefdef, f"produce_{kind}", False)
+    setattr(lefdef, f"produce_{kind}", routed and kind == "routing")
 options.lefdef_config = lefdef
 
 view = pya.LayoutView(True)

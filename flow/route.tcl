@@ -38,8 +38,23 @@ estimate_parasitics -global_routing
 report_timing_summary $dir
 repair_design
 repair_timing -setup -hold -hold_margin 0.05
+
+# Drop the fences and pad the tie cells
+# A conb_1 beside some cells breaks npc.2 unless it is padded, and the detailed placer crashes in checkPadding on
+# fenced groups once it is. Every fenced cell stands in its region by now, so the fences go before this stage's first
+# legalization.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -start_incremental
-adopt_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -51,27 +66,27 @@ report_timing_summary $dir
 # detailed router.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 global_route -start_incremental
-adopt_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_antennas.rpt -allow_congestion
 check_placement -verbose
 
 # Route in detail
-# Save the routed database before the antenna rounds, and again after them, before extraction, which drops the
-# router's patches.
+# Keep a copy of the first detailed routes, which took most of the stage's time.
 set route_options [list -output_drc $dir/drc.rpt -output_maze $dir/maze.log -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_options
-save_stage route
+write_db $dir/detailed.odb
 
 # Repair the antennas that the detailed routes left, and route again, up to three times
-# The detailed router refuses guides that the global router marked as congested (DRT-0352), so the repair's own
-# rerouting is allowed to be congested here too.
+# The repair runs in this session, on the global routes that the detailed routes followed. In a session of its own,
+# from the saved database, the detailed router lost the access points of pins beside new diodes (DRT-1231) and, once
+# those nets were freed, left 512 shorts that it could not mend. The detailed router refuses guides that the global
+# router marked as congested (DRT-0352), so the repair's rerouting is allowed to be congested.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  progress "antenna repair after detailed route, round $round"
+  progress "antenna repair, round $round"
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
   detailed_route {*}$route_options
 }
 check_antennas -report_file $dir/antennas.rpt
 
+# Save before extraction, which drops the router's patches
 save_stage route
-write_def $dir/$design.def

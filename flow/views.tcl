@@ -9,20 +9,6 @@ read_db $build_dir/final/$design.odb
 set dir [stage_dir handoff]
 set ::clock_tree_built 1
 
-# Picture of the routed layout
-if {$view eq "image"} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible false
-  foreach layer {met1 met2 met3 met4} {
-    gui::set_display_controls "Layers/$layer" visible true
-  }
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -resolution 2.0 doc/layout_routed.png
-  progress "wrote doc/layout_routed.png"
-  exit
-}
-
 # Constraints of the shift mode, as the timer reads them
 if {$view eq "shift"} {
   read_liberty $slow_lib

@@ -5,13 +5,15 @@ design = "design.json"
 patience = 4
 
 # The database to judge: the final one, or an earlier stage's with -D stage=NAME while working
+# A trial run's folder is given with -D build=FOLDER.
 [vars]
+build = "build"
 stage = "final"
 
 [files]
-synth = "build/synth/csc_reduction.v"
-odb = "build/$stage/csc_reduction.odb"
-gds = "build/final/csc_reduction.gds"
+synth = "$build/synth/csc_reduction.v"
+odb = "$build/$stage/csc_reduction.odb"
+gds = "$build/final/csc_reduction.gds"
 
 [[mode]]
 name = "func"
@@ -21,11 +23,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's copies of the SRAM LEFs give each input pin a gate area, so that nets into the macros are judged for
+# antennas too.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Scan chains exist only after layout
 [[inserted]]
