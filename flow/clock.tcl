@@ -50,8 +50,15 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Trunk settings
-set repeater_cell sky130_fd_sc_hd__clkbuf_16
+# The repeaters are buf_16 rather than clkbuf_16. Over the 1.1 mm east leg a buf_16 is 0.07 ns faster, which the far
+# gates need to stay within 2.0 ns of the pin.
+set repeater_cell sky130_fd_sc_hd__buf_16
 set trunk_tap_cell sky130_fd_sc_hd__clkbuf_8
+# A gate at least far_tap_distance from the trunk and far_tap_position along it gets a stronger tap for its long wire.
+# The nearer gates keep the small tap, since every tap input loads the east leg.
+set far_tap_cell sky130_fd_sc_hd__buf_16
+set far_tap_distance 400.0
+set far_tap_position 2000.0
 # clock_tree_synthesis skips a net whose driver is one of its own clock buffers, so the free-running branch, which
 # gets its tree below the tap, is tapped by a plain buffer.
 set free_tap_cell sky130_fd_sc_hd__buf_8
@@ -216,10 +223,13 @@ foreach name [lsort [array names tap_target]] {
   lassign $tap_target($name) inst pin x y
   set pins [expr {$pin eq "" ? $inst : [sta::find_pin [$inst getName]/$pin]}]
   lassign [trunk_projection $x $y] distance position tap_x tap_y
-  add_buffer [expr {$name eq "free" ? $free_tap_cell : $trunk_tap_cell}] clk_core_trunk_0 $pins [list $tap_x $tap_y] \
-    clk_core_tap_$name clk_core_$name
+  set cell [expr {$name eq "free" ? $free_tap_cell : $trunk_tap_cell}]
+  if {$pin eq "CLK" && $distance >= $far_tap_distance && $position >= $far_tap_position} {
+    set cell $far_tap_cell
+  }
+  add_buffer $cell clk_core_trunk_0 $pins [list $tap_x $tap_y] clk_core_tap_$name clk_core_$name
   lappend taps [list $name $position]
-  progress [format "tap %-14s at (%4.0f, %4.0f) um, %4.0f um along the trunk" $name $tap_x $tap_y $position]
+  progress [format "tap %-14s %-26s at (%4.0f, %4.0f) um, %4.0f um along the trunk" $name $cell $tap_x $tap_y $position]
 }
 
 # Repeat the trunk every repeater_spacing along its length
@@ -298,9 +308,10 @@ foreach name $leaf_nets {
 progress "[llength $macro_pins] SRAM clock pins held off the trees"
 
 # Build the leaf trees below the gates, the free-running tap and the test clock muxes
+# Clusters of up to 30 flops within 100 um take 0.1 ns off the slowest trees and bring clk_smp under 3.5 ns.
 progress "building trees on [llength $leaf_nets] nets"
-clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -dont_use_dummy_load
+clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Put each SRAM clock pin on the nearest leaf net of its tree
 foreach item $macro_pins {
@@ -344,6 +355,50 @@ foreach name $leaf_nets {
   if {[llength $roots] != 1} continue
   [lindex $roots 0] setLocation {*}[$driver getLocation]
 }
+
+# Move the clk_core tree buffers below each root to the middle of their pins
+# The tree builder leaves its buffers at the branch points of an H-tree. Below the free-running tap, whose flops are
+# spread over the die, some of them drove 0.6 ns edges to distant leaves, and the tree's latest flop came 0.26 ns
+# later than with the buffers moved. Three passes, from the leaves upwards, put each buffer at the mean position of
+# its driver and loads. The trees of the other clocks do worse when moved and stay as built.
+set tree_buffers {}
+foreach name $leaf_nets {
+  if {[regexp {^clk_(smp|lnk|ring)_tree$} $name]} continue
+  set queue [list [$block findNet $name]]
+  set level 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match *__clkbuf_* [[$inst getMaster] getName]]} {
+        if {$level} {
+          lappend tree_buffers $inst
+        }
+        lappend queue [[$inst getFirstOutput] getNet]
+      }
+    }
+    set level 1
+  }
+}
+foreach pass {1 2 3} {
+  foreach inst [lreverse $tree_buffers] {
+    set pins [list [[[$inst findITerm A] getNet] getFirstOutput]]
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $inst setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
+  }
+}
+progress "[llength $tree_buffers] tree buffers moved to the middle of their pins"
 adopt_new_cells
 detailed_placement
 
@@ -396,55 +451,86 @@ proc tap_arrival {name} {
   return $mean
 }
 
-# Put the longest delay cell that fits in what is missing in front of some loads of a net
-# It stands beside the first load and returns the net that now feeds the loads, or nothing where no cell fits.
+# Put a delay cell in front of some loads of a net, named in sequence
+# The cell is the shortest one that makes up what is missing, or the longest one where none does, and never one
+# longer than the room left. It stands beside the first load. The delays are those seen at the slow corner in front
+# of a leaf buffer, a little above the cells' light-load figures.
 set pad_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.40
   sky130_fd_sc_hd__clkbuf_2 0.25
-  sky130_fd_sc_hd__clkbuf_1 0.18
+  sky130_fd_sc_hd__clkbuf_1 0.30
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.42
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
 }
 set pad_count 0
-proc add_pad {net loads missing} {
+proc add_pad {net loads missing room} {
   global pad_cells pad_count dbu
+  set choice ""
   foreach {cell delay} $pad_cells {
-    if {$delay > $missing} continue
-    lassign [[lindex $loads 0] getAvgXY] found x y
-    set pins [lmap iterm $loads {sta::find_pin [$iterm getName]}]
-    set pad [add_buffer $cell $net $pins [list [expr {$x / $dbu}] [expr {$y / $dbu}]] clk_core_pad_$pad_count \
-      clk_core_padded_$pad_count]
-    incr pad_count
-    return [[[$pad findITerm X] getNet] getName]
+    if {$delay > $room} break
+    set choice $cell
+    if {$delay >= $missing} break
   }
-  return ""
+  if {$choice eq ""} {
+    return ""
+  }
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set pins [lmap iterm $loads {sta::find_pin [$iterm getName]}]
+  set pad [add_buffer $choice $net $pins [list [expr {$x / $dbu}] [expr {$y / $dbu}]] clk_core_pad_$pad_count \
+    clk_core_padded_$pad_count]
+  incr pad_count
+  return [[[$pad findITerm X] getNet] getName]
 }
 
-# Pad the trees until their flops see the slowest clk_core tree's mean arrival
-# Each round pads every tree that lacks more than the smallest pad, behind its gate or, where there is no gate, behind
-# its tap. The target is the slowest unpadded tree, so that a pad that turns out longer than its nominal delay does
-# not raise it. The pads sit behind the gates so that a gate sees no more than the trunk's own delay. The test taps are
-# padded towards the same target, so that the scan clock reaches every tree together, but never set it.
+# Earliest, mean and latest arrival over some clock pins
+proc arrival_range {iterms} {
+  set arrivals [lmap iterm $iterms {arrival [$iterm getName]}]
+  return [list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Find the latest clk_core sink before padding, and the floor that every sink is padded up to
+# The skew limit is 0.6 ns, so the sinks are lifted only to within skew_target of the latest one. Balancing them
+# any closer would add insertion delay for nothing. A pad never takes a sink past the latest one less pad_margin.
+set skew_target 0.45
+set pad_margin 0.05
 foreach name [array names tap_target] {
   lassign $tap_target($name) inst pin
   set feed($name) [expr {$pin eq "CLK" ? [[[$inst findITerm GCLK] getNet] getName] : "clk_core_$name"}]
   set tree_pads($name) 0
+  set tree_sinks($name) [clock_sinks [[[$block findInst clk_core_tap_$name] findITerm X] getNet]]
 }
-set target 0.0
+set latest 0.0
+set mean_target 0.0
+foreach name [array names tap_target] {
+  if {[string match test_* $name]} continue
+  lassign [arrival_range $tree_sinks($name)] earliest mean last
+  set latest [expr {max($latest, $last)}]
+  set mean_target [expr {max($mean_target, $mean)}]
+}
+set floor [expr {$latest - $skew_target}]
+progress [format "latest clk_core sink at %.3f ns, trees padded up to %.3f ns" $latest $floor]
+
+# Pad each tree as a whole behind its gate, or behind its tap where it has no gate
+# The pads sit behind the gates so that a gate sees no more than the trunk's own delay. The test taps are padded
+# towards the slowest tree's mean, so that the scan clock reaches every tree together.
 while {1} {
-  foreach name [array names tap_target] {
-    set reached($name) [tap_arrival $name]
-    if {![string match test_* $name] && $tree_pads($name) == 0} {
-      set target [expr {max($target, $reached($name))}]
-    }
-  }
   set padded 0
   foreach name [lsort [array names tap_target]] {
-    set missing($name) [expr {$target - $reached($name)}]
+    if {[string match test_* $name]} {
+      set reached [tap_arrival $name]
+      set missing [expr {$mean_target - $reached}]
+      set room $missing
+    } else {
+      lassign [arrival_range $tree_sinks($name)] earliest mean last
+      set missing [expr {$floor - $earliest}]
+      set room [expr {$latest - $pad_margin - $last}]
+    }
+    if {$missing <= 0.0} continue
     set loads [lmap iterm [[$block findNet $feed($name)] getITerms] {
       expr {[$iterm isInputSignal] ? $iterm : [continue]}
     }]
-    set net [add_pad $feed($name) $loads $missing($name)]
+    set net [add_pad $feed($name) $loads $missing $room]
     if {$net ne ""} {
       set feed($name) $net
       incr tree_pads($name)
@@ -454,17 +540,18 @@ while {1} {
   if {!$padded} break
   estimate_parasitics -placement
 }
-progress [format "trees padded to a mean arrival of %.3f ns" $target]
 foreach name [lsort [array names tap_target]] {
-  progress [format "tree %-14s %d pads, %.3f ns, %.3f ns short" $name $tree_pads($name) $reached($name) \
-    $missing($name)]
+  if {[string match test_* $name]} {
+    progress [format "tree %-14s %d pads, mean %.3f ns" $name $tree_pads($name) [tap_arrival $name]]
+  } else {
+    progress [format "tree %-14s %d pads, %.3f to %.3f ns" $name $tree_pads($name) \
+      {*}[lreplace [arrival_range $tree_sinks($name)] 1 1]]
+  }
 }
 
-# Pad the early flops of the clk_core trees
-# A tree padded as a whole keeps its own spread, and the free-running tree, which crosses the die, spreads over
-# 0.8 ns. The flops on each net of the trees form a group, and each group whose mean arrival is more than the
-# smallest pad short of the latest group gets a pad: in front of its buffer where the net feeds flops alone, in front
-# of the flops themselves where the net also feeds further buffers.
+# Pad the early flop groups of the clk_core trees
+# The flops on each net of a tree form a group, and a group that starts below the floor gets a pad: in front of its
+# buffer where the net feeds flops alone, in front of the flops themselves where the net also feeds further buffers.
 set groups {}
 foreach name [array names tap_target] {
   if {[string match test_* $name]} continue
@@ -493,23 +580,14 @@ foreach name [array names tap_target] {
   }
 }
 set group_pads 0
-set latest 0.0
 while {1} {
-  set means {}
-  foreach group $groups {
-    set sum 0.0
-    foreach iterm [lindex $group 1] {
-      set sum [expr {$sum + [arrival [$iterm getName]]}]
-    }
-    lappend means [expr {$sum / [llength [lindex $group 1]]}]
-  }
-  if {!$group_pads} {
-    set latest [tcl::mathfunc::max {*}$means]
-  }
   set padded 0
-  foreach group $groups mean $means {
-    set loads [lindex $group 0]
-    if {[add_pad [[[lindex $loads 0] getNet] getName] $loads [expr {$latest - $mean}]] ne ""} {
+  foreach group $groups {
+    lassign $group loads sinks
+    lassign [arrival_range $sinks] earliest mean last
+    if {$earliest >= $floor} continue
+    if {[add_pad [[[lindex $loads 0] getNet] getName] $loads [expr {$floor - $earliest}] \
+        [expr {$latest - $pad_margin - $last}]] ne ""} {
       incr padded
     }
   }
@@ -517,8 +595,14 @@ while {1} {
   incr group_pads $padded
   estimate_parasitics -placement
 }
-progress [format "%d flop groups padded, group means from %.3f to %.3f ns" $group_pads \
-  [tcl::mathfunc::min {*}$means] $latest]
+set arrivals {}
+foreach name [array names tap_target] {
+  if {![string match test_* $name]} {
+    lappend arrivals {*}[arrival_range $tree_sinks($name)]
+  }
+}
+progress [format "%d flop groups padded, clk_core sinks from %.3f to %.3f ns" $group_pads \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Legalize the trees
 adopt_new_cells

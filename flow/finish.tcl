@@ -38,7 +38,7 @@ close $handle
 # Stream out with the cells' and SRAMs' layouts
 set layouts [glob $platform_dir/gds/*.gds]
 foreach sram $srams {
-  lappend layouts $sram_dir/gds/$sram.gds
+  lappend layouts $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$sram.gds
 }
 progress "streaming $dir/$design.gds"
 exec klayout -zz -rd design_name=$design -rd in_def=$dir/$design.def -rd in_files=[join $layouts] -rd seal_file= \

@@ -24,15 +24,15 @@ trunk, so the trunk and a tap cost about 1.8 ns before the gate. Below the gate 
 least two more levels for 600 to 1,200 flops. With the pads that balance the trees, the path has ten cells. The plan's
 budget assumed about 0.3 ns a repeater and 0.4 ns for a gate with its wire.
 
-=====================================================  ==================  ==================
+======================================================  ==================  ==================
 Attempt (layer 2 tree, mean late arrival at the flops)  Before              After
-=====================================================  ==================  ==================
-One repeater at the pin instead of two                 4.43 ns             4.43 ns
-clkbuf_16 taps instead of clkbuf_8                     4.43 ns             4.38 ns
-Tree builder's cluster size 30 to 60, diameter 120 to  4.43 ns             4.41 to 4.57 ns
+======================================================  ==================  ==================
+One repeater at the pin instead of two                  4.43 ns             4.43 ns
+clkbuf_16 taps instead of clkbuf_8                      4.43 ns             4.38 ns
+Tree builder's cluster size 30 to 60, diameter 120 to   4.43 ns             4.41 to 4.57 ns
 300 um, buffer distance 300 to 400 um (six runs)
-Root buffers beside their gates                        4.43 ns             4.01 ns
-=====================================================  ==================  ==================
+Root buffers beside their gates                         4.43 ns             4.01 ns
+======================================================  ==================  ==================
 
 A single repeater left the far taps a slower edge, which took back what the second repeater cost. Larger taps and
 the tree builder's settings moved the figure by less than 0.1 ns. Only the root buffers beside their drivers helped,
@@ -51,4 +51,94 @@ The first column is the earlier database of the project's flow (62,000 cells) wi
 free-running tree alone spread over 0.80 ns. The second is the current one (12,012 flops), with the flop groups
 padded as well. The insertion and the arrival at the layer 1, 2 and 5 gates (2.01 to 2.15 ns) remain open. Meeting
 them would take fewer cells between the pin and the flops, such as gates placed nearer their trunk taps or one
-tap level fewer, which departs from the plan and has not been tried.
+tap level fewer, which departs from the plan. Both are measured in the next section.
+
+Trunk, tree and balancing changes
+---------------------------------
+
+These trials ran on the scan database of the second back-end run (build/backend/run2/scan), each in a folder of its
+own under build/clock_trials, and were measured with scripts/check_clock_tree.tcl or the same arrivals printed by the
+stage. The floor runs (f0 to f16) stop after the trees are built and moved, before any padding, so they give the
+slowest unpadded path that sets the insertion. The full runs (t1, t2) go on through padding and repair.
+
+In the starting database the layer 2 gate and its latest flop saw these late arrivals. Each clkbuf_16 costs 0.3 to 0.6
+ns at this corner, and the path has seven cells below the pin. The balancing then lifted every flop group to the
+latest one, with 948 pads, which took the insertion from 4.21 to 4.31 ns.
+
+=====================================  ===========================  ===========================
+Layer 2 path, late arrival             build/backend/run2           build/clock_trials/t2
+=====================================  ===========================  ===========================
+Repeater 0 input                       0.129 ns                     0.164 ns
+Repeater 1 input                       0.776 ns                     0.782 ns
+Repeater 1 output                      1.386 ns                     1.325 ns
+Tap output                             2.106 ns (clkbuf_8)          1.911 ns (buf_16)
+Gate clock pin                         2.150 ns                     1.954 ns
+Gate output                            2.573 ns                     2.331 ns
+Root, branch and leaf buffer outputs   3.029, 3.522, 4.169 ns       2.731, 3.288, 3.750 ns
+Latest flop of the tree                4.170 ns (one pad)           3.752 ns (no pad)
+=====================================  ===========================  ===========================
+
+The fixes that flow/clock.tcl now carries are these:
+
+- The trunk repeaters are buf_16. Over the 1.1 mm east leg this is 0.07 ns faster than a clkbuf_16, and without it
+  no tap size brought the layer 2 gate under 2.0 ns (2.03 ns at best). This departs from the plan, which names
+  clkbuf_16.
+- Gates 400 um or more from the trunk and 2 mm or more along it (layer 1, 2 and 5) get a buf_16 tap. The other taps
+  stay clkbuf_8, since a larger tap on every gate loads the east leg and made layer 2 later again.
+- clock_tree_synthesis clusters up to 30 flops within 100 um.
+- The clk_core tree buffers below each root are moved to the mean position of their driver and loads, in three
+  passes from the leaves up. This took the free-running tree's latest flop from 4.04 to 3.78 ns.
+- The trees are padded only up to 0.45 ns below the latest unpadded sink, and no pad takes a sink within 0.05 ns of
+  it. The pad delays are now the ones measured in front of a leaf buffer.
+
+=================================  ==================  ========================  ========================
+Figure (placement parasitics)      Limit               build/backend/run2        build/clock_trials/t2
+=================================  ==================  ========================  ========================
+clk_core insertion                 3.5 ns              4.306 ns                  3.782 ns
+clk_core skew                      0.6 ns              0.284 ns                  0.447 ns
+Layer 1, 2 and 5 gate clock        2.0 ns              2.014, 2.150, 2.041 ns    1.851, 1.954, 1.884 ns
+Latest gate clock                  2.0 ns              2.150 ns (layer 2)        1.956 ns (readout)
+clk_smp insertion and skew         3.5 ns, 0.8 ns      3.661 ns, 0.539 ns        3.449 ns, 0.731 ns
+clk_lnk insertion and skew         3.5 ns, 0.8 ns      1.915 ns, 0.138 ns        1.915 ns, 0.161 ns
+clk_ring insertion and skew        3.5 ns, 0.8 ns      2.306 ns, 0.516 ns        2.390 ns, 0.676 ns
+Pads (trees, flop groups)                              8, 948                    2, 14
+Setup WNS clk_core, worst hold     0 ns, 0 ns          0.000 ns, 0.051 ns        0.247 ns, 0.054 ns
+Shift-mode hold buffers, slack                         93, 0.097 ns              31, 0.103 ns (t2s)
+Stage run time                                         286 s at 8 threads        171 s at 4 threads
+=================================  ==================  ========================  ========================
+
+All gates now meet 2.0 ns, with 0.044 ns to spare at the layer 2 and readout gates. The clk_core insertion still
+misses by 0.28 ns. The latest sinks are the layer 3 tree (3.782 ns) and the free-running flops beside the output FIFO
+(3.781 ns), which hang four buffer levels below the root at the trunk corner, and the layer 2 and 4 trees follow at
+3.752 ns. The clk_smp tree meets its limits with 0.05 ns and 0.07 ns to spare.
+
+=================================================================  =========================================
+Attempt (floor runs, latest unpadded sink unless noted)            Result
+=================================================================  =========================================
+Starting flow (f0)                                                 gates up to 2.150 ns, free 4.206 ns,
+                                                                   layer 2 4.070 ns
+clkbuf_16 taps, clusters of 30 within 100 um (f1)                  gates 2.139, free 4.056, layer 2 3.959,
+                                                                   clk_smp 3.449 ns
+Clusters of 50 within 150 um (f2, f4)                              free 3.981, layer 2 4.065 ns,
+                                                                   clk_smp skew 0.771 ns
+Clusters of 20 or 25 within 100 um (f9, f14, f15)                  up to 0.13 ns worse than 30 within 100 um
+Clusters of 30 within 150 um (f10)                                 clk_smp 3.543 ns
+-balance_levels (f16)                                              no change
+Gate beside its tap on the trunk (f5), departs from the plan       gates 1.963, layer 2 4.014 against 3.959
+Gate on the trunk with no tap (f6, f13), departs twice             gates 1.539, layer 2 3.620, free 3.785 ns
+buf_16 repeaters, buf_16 taps for layer 1, 2 and 5 (f7)            gates 1.956, layer 3 3.782, free 4.042 ns
+The same with the new padding, full run (t1)                       insertion 4.042 ns, skew 0.448 ns
+Buffers of every tree moved, not only clk_core's (f11)             clk_smp 3.567 ns, clk_ring skew 0.756 ns
+Free-running root moved to its loads, larger free tap (f12)        free 3.795 to 3.887 ns, against 3.781
+Leaf buffers clkbuf_8 or clkbuf_4 (t2)                             clk_core 3.82 to 3.97 ns
+Repeater 1 moved east to x = 700 to 1,300 um (run2)                latest gate 0.01 to 0.23 ns later
+Near taps on repeater 0, repeater 1 further east (run2)            latest gate 0.03 to 0.09 ns later
+Tap moved along its wire towards the gate (run2)                   layer 1 and 2 gates 0.02 to 0.11 ns later
+Second clock_tree_synthesis call for the free-running tree (f8)    fails in characterization (CTS-0065)
+=================================================================  =========================================
+
+The rows marked run2, f12 and t2 were tried in place on that database (build/backend/run2/clock or the trial's own),
+with the figures from estimate_parasitics. None of the variants tried brings the clk_core insertion under 3.5 ns.
+Removing the gate taps gained about 0.25 ns on the gated trees but left the free-running tree at 3.785 ns, so the
+plan's tap structure is kept. The figures here come from placement parasitics only. The margins at the gates and at
+clk_smp must be checked again after the route and extraction.
