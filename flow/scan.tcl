@@ -153,6 +153,8 @@ if {[llength $chains] != $chain_count} {
 # A lockup latch, open while the launching clock is low, holds the last bit of one tree for half a cycle wherever
 # the chain passes to another tree.
 set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set scan_out_master [[ord::get_db] findMaster sky130_fd_sc_hd__and2_2]
+set test_mode_net [[$block findBTerm test_mode] getNet]
 set report [open [stage_dir scan]/chains.txt w]
 puts $report "# chain flops lockups wire_um trees"
 for {set c 0} {$c < $chain_count} {incr c} {
@@ -186,11 +188,18 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set previous $inst
   }
 
-  # Replace the scan_out tie with the chain's last flop
+  # Drive scan_out from the chain's last flop, held low by test_mode in functional mode
   set bterm [$block findBTerm "scan_out\[$c\]"]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous_net
+  set gate [odb::dbInst_create $block $scan_out_master scan_out_gate_$c]
+  set net [odb::dbNet_create $block scan_out_gated_$c]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $net
+  $bterm connect $net
+  $gate setLocation {*}[$previous getLocation]
+  $gate setPlacementStatus PLACED
   set wire_um [expr {$wire / double([$block getDbUnitsPerMicron])}]
   puts $report [format "%d %d %d %.0f %s" $c [llength [lindex $chains $c]] $lockups $wire_um [join $chain_trees ,]]
   progress [format "chain %d: %d flops, %d lockup latches, %.0f um between flops, trees %s" $c \
