@@ -11,7 +11,7 @@ HANDOFF := $(BUILD)/handoff
   check-gating check-gating-bad check-utilization check-utilization-bad check-backend
 
 # Scan chains
-$(BUILD)/scan/inputs.sha: FORCE
+$(BUILD)/scan/inputs.sha: FORCE | $(BUILD)/place/$(DESIGN).odb
 	@$(STAMP) $@ $(BUILD)/place/$(DESIGN).odb flow/scan.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
 	  constraints/func.sdc
 
@@ -21,7 +21,7 @@ $(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha $(BUILD)/place/$(DESIGN).o
 scan: $(BUILD)/scan/$(DESIGN).odb
 
 # Trunk, leaf trees and repair
-$(BUILD)/clock/inputs.sha: FORCE
+$(BUILD)/clock/inputs.sha: FORCE | $(BUILD)/scan/$(DESIGN).odb
 	@$(STAMP) $@ $(BUILD)/scan/$(DESIGN).odb flow/clock.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
 	  constraints/func.sdc constraints/shift.sdc
 
@@ -32,7 +32,7 @@ $(BUILD)/clock/$(DESIGN).odb: $(BUILD)/clock/inputs.sha $(BUILD)/scan/$(DESIGN).
 clock: $(BUILD)/clock/$(DESIGN).odb
 
 # Global and detailed routing
-$(BUILD)/route/inputs.sha: FORCE
+$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/clock/$(DESIGN).odb
 	@$(STAMP) $@ $(BUILD)/clock/$(DESIGN).odb flow/route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
 	  constraints/func.sdc
 
@@ -42,7 +42,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha $(BUILD)/clock/$(DESIGN)
 route: $(BUILD)/route/$(DESIGN).odb
 
 # Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: FORCE
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
 	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha $(BUILD)/route/$(DESIGN).odb
@@ -53,7 +53,7 @@ $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN
 finish: $(BUILD)/final/$(DESIGN).odb
 
 # Hand-off views, each corner's parasitics and timing model in a session of its own
-$(HANDOFF)/inputs.sha: FORCE
+$(HANDOFF)/inputs.sha: FORCE | $(BUILD)/final/$(DESIGN).odb
 	@$(STAMP) $@ $(BUILD)/final/$(DESIGN).odb flow/views.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl \
 	  constraints/func.sdc constraints/shift.sdc
 

@@ -3,19 +3,25 @@
 set stage clock
 source flow/lib.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
+set typical_corner tt_025C_1v80
 set fast_corner ff_n40C_1v95
 
-# Read a database at the slow and fast corners
-# The SRAMs have only a typical view, which serves both corners under the constraints' own derate.
+# Read a database at the slow, typical and fast corners
+# The SRAMs have only a typical view, which serves every corner under the constraints' own derate. Hold is judged at
+# the typical corner too, where the routed trees of the first full run gave the worst hold misses.
 proc read_corners {path mode} {
-  global slow_corner fast_corner slow_lib cell_lib_dir sram_libs dont_use platform_dir signal_layers clock_layers
+  global slow_corner typical_corner fast_corner slow_lib cell_lib_dir sram_libs dont_use platform_dir signal_layers \
+    clock_layers
   read_db $path
-  define_corners $slow_corner $fast_corner
+  define_corners $slow_corner $typical_corner $fast_corner
   read_liberty -corner $slow_corner $slow_lib
-  read_liberty -corner $fast_corner $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+  foreach corner [list $typical_corner $fast_corner] {
+    read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  }
   foreach lib $sram_libs {
-    read_liberty -corner $slow_corner $lib
-    read_liberty -corner $fast_corner $lib
+    foreach corner [list $slow_corner $typical_corner $fast_corner] {
+      read_liberty -corner $corner $lib
+    }
   }
   set_dont_use $dont_use
   source $platform_dir/setRC.tcl
@@ -25,14 +31,16 @@ proc read_corners {path mode} {
 
 # Repair hold in shift mode, as a second pass over the clock stage's database
 # The functional constraints leave hold between the clocks unchecked, but in shift mode the scan clock drives every
-# tree and the crossings between them are ordinary paths.
+# tree and the crossings between them are ordinary paths. With a 0.1 ns margin on placement parasitics, the routed
+# first full run still missed hold on them by up to 0.21 ns, so the margin is 0.35 ns. Shift runs at 40 ns, and the
+# functional bounds on these crossings leave room for the buffers.
 if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
   progress "reading clock for shift mode"
   set ::clock_tree_built 1
   read_corners $build_dir/clock/$design.odb shift
   estimate_parasitics -placement
   report_worst_slack -min -digits 3
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin 0.35
   adopt_new_cells
   detailed_placement
   check_placement -verbose

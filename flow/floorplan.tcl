@@ -302,7 +302,7 @@ set_io_pin_constraint -pin_names $lower_lanes -region left:[expr {$south_top}]-[
 set_io_pin_constraint -pin_names $upper_lanes -region left:[expr {$middle + 20}]-[expr {$north_bottom}]
 set_io_pin_constraint -pin_names lane_start -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
 set_io_pin_constraint -pin_names [pin_list {link_* clk_lnk rst_lnk_n}] \
-  -region right:[expr {$fifo_y}]-[expr {$keepout_y - $outer_channel}]
+  -region right:[expr {$fifo_top + $outer_channel}]-[expr {$keepout_y - $outer_channel}]
 set_io_pin_constraint -pin_names [pin_list {ttc_* ring_* clk_smp clk_ring rst_core_n rst_smp_n rst_ring_n
   test_mode scan_en scan_in* scan_out*}] -region bottom:$outer_channel-[expr {$west_corridor - $outer_channel}]
 

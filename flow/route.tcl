@@ -4,16 +4,20 @@ set stage route
 source flow/lib.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
 
-# Read the clock stage at the slow and fast corners
+# Read the clock stage at the slow, typical and fast corners
 progress "reading clock"
 read_db $build_dir/clock/$design.odb
+set typical_corner tt_025C_1v80
 set fast_corner ff_n40C_1v95
-define_corners $slow_corner $fast_corner
+define_corners $slow_corner $typical_corner $fast_corner
 read_liberty -corner $slow_corner $slow_lib
-read_liberty -corner $fast_corner $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+foreach corner [list $typical_corner $fast_corner] {
+  read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+}
 foreach lib $sram_libs {
-  read_liberty -corner $slow_corner $lib
-  read_liberty -corner $fast_corner $lib
+  foreach corner [list $slow_corner $typical_corner $fast_corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
@@ -36,8 +40,13 @@ progress "global route done"
 # Repair slew, capacitance and timing on the global routes
 estimate_parasitics -global_routing
 report_timing_summary $dir
-repair_design
-repair_timing -setup -hold -hold_margin 0.05
+# The global routes read short of the extracted wires, and the antenna diodes add their own load, so slew and
+# capacitance get a 20% margin and hold 0.1 ns. scan_en and test_mode are freed while repair_design runs, since it
+# leaves a constant net alone, and their nets broke the slew limit in the first full run.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -hold -hold_margin 0.1
 
 # Drop the fences and pad the tie cells
 # A conb_1 beside some cells breaks npc.2 unless it is padded, and the detailed placer crashes in checkPadding on

@@ -22,11 +22,18 @@ progress "reading [llength $rtl_files] RTL files"
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# Keep every register of the RTL
+# Merged registers and recoded state machines left 218 registers of the final netlist without a proved partner in the
+# RTL, so registers are kept apart and state machines keep their encoding.
+yosys proc
+yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$aldff} \
+  {t:$aldffe} {t:$dffsr} {t:$dffsre}
+
 # Map each module on its own
 # The netlist is flattened only after mapping, so that every cell keeps its unit's instance path in its name
 # and placement regions can find it.
 progress "coarse synthesis"
-synth -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -noabc -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # Name flops after their registers
