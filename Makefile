@@ -114,9 +114,9 @@ four-state-bad:
 include flow/backend.mk
 
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own checks, and the
-# sign-off command on the final database
+# sign-off command on the final database, whose figures go to runs/signoff.csv
 signoff: finish handoff check-backend four-state four-state-bad
-	signoff run signoff/csc_reduction.toml --out $(BUILD)/signoff/full
+	signoff run signoff/csc_reduction.toml --out $(BUILD)/signoff/full --record -j $(THREADS)
 
 # Continuous integration
 ci:

@@ -159,15 +159,18 @@ Trunk
 
 The clk_core trunk is planned by hand. It runs north from the pin through the 440 um west corridor to the middle of the
 die, and then east to the readout region below the output SRAMs. Its repeaters are
-``sky130_fd_sc_hd__clkbuf_16`` cells about 1.4 mm apart on double-width met3 (horizontal) and met4 (vertical). The
-farthest gates (layer 2 and readout) are about 2.75 mm of trunk from the pin, so they are two repeaters from it. Each
-gate and the free-running branch hang on their own tap buffer, so the trunk nets carry only wire and tap inputs. Every
-gate is placed at the corner of its region nearest the trunk, and the taps of the nearer gates are padded so that all
-gates see the same arrival.
+``sky130_fd_sc_hd__buf_16`` cells about 1.4 mm apart on double-width met3 (horizontal) and met4 (vertical). The plan
+had ``clkbuf_16`` repeaters, but over the 1.1 mm east leg a ``buf_16`` is 0.07 ns faster, which the far gates need to
+arrive within 2.0 ns. The farthest gates (layer 2 and readout) are about 2.75 mm of trunk from the pin, so they are two
+repeaters from it. Each gate and the free-running branch hang on their own tap buffer, so the trunk nets carry only
+wire and tap inputs. The taps are ``clkbuf_8``, except for the gates that lie at least 400 um off the trunk and 2 mm
+along it (layers 1, 2 and 5), whose long tap wires get a ``buf_16``. Every gate is placed at the corner of its region
+nearest the trunk.
 
 Below each gate, clock_tree_synthesis builds the leaf tree on the gated net, including the SRAM clock pins, which are
-the heaviest load of each layer region. All leaf trees, the free-running branch included, are balanced to one target.
-The budget at ss, 1.60 V, 100 C with 5% OCV is:
+the heaviest load of each layer region. The trees are padded only as far as the skew limit needs: every clock pin is
+brought within 0.45 ns of the latest one, since balancing them closer would add insertion delay for nothing. The
+budget at ss, 1.60 V, 100 C with 5% OCV is:
 
 =======================================  =========  ============================
 Segment                                  Budget     Margin
@@ -179,8 +182,9 @@ insertion (sum)                          3.15 ns    0.35 ns to the 3.5 ns limit
 skew over flops and SRAM clock pins      0.40 ns    0.20 ns to the 0.6 ns limit
 =======================================  =========  ============================
 
-The farthest gate is estimated at about 1.4 ns. The trunk record in runs/ gives the measured gate and leaf arrivals of
-each region at the slow corner.
+The farthest gate was estimated at about 1.4 ns. The measured figures are higher, because a clkbuf_16 or buf_16 takes
+0.3 to 0.6 ns at this corner rather than the 0.3 ns assumed: the gates arrive within 2.0 ns, but the insertion misses
+3.5 ns. The trunk record (doc/trunk.rst) gives the measured gate and leaf arrivals of each region.
 
 Gate enables
 ~~~~~~~~~~~~
