@@ -7,7 +7,7 @@ SLOW_CORNER := ss_100C_1v60
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: scan clock route finish handoff layout-routed scan-shift scan-shift-broken check-clock check-clock-bad \
+.PHONY: scan clock route eco finish handoff layout-routed scan-shift scan-shift-broken check-clock check-clock-bad \
   check-gating check-gating-bad check-utilization check-utilization-bad check-backend
 
 # Scan chains
@@ -41,11 +41,29 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha $(BUILD)/clock/$(DESIGN)
 
 route: $(BUILD)/route/$(DESIGN).odb
 
-# Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
-	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
+# Timing ECO on the extracted parasitics of the routed database
+# Each corner is extracted in a session of its own. A second attempt of the ECO frees the nets of pins whose access
+# points the first one lost (DRT-1231).
+$(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
+	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/clock_slew.tcl flow/eco.tcl flow/lib.tcl \
+	  flow/settings.tcl flow/kit.tcl constraints/func.sdc
 
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha $(BUILD)/route/$(DESIGN).odb
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha $(BUILD)/route/$(DESIGN).odb
+	rm -f $(BUILD)/eco/lost_access.txt $(BUILD)/eco/slow_clock_nets.txt $(BUILD)/eco/$(DESIGN)_*.spef
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner $(OPENROAD) flow/extract.tcl > $(BUILD)/eco/extract_$$corner.log 2>&1 & \
+	done; wait
+	$(OPENROAD) flow/clock_slew.tcl 2>&1 | tee $(BUILD)/eco/clock_slew.log
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco.log || \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/eco/eco_again.log
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# Fill, final database, netlist and GDS
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).odb
+	@$(STAMP) $@ $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha $(BUILD)/eco/$(DESIGN).odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 
 $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb

@@ -43,8 +43,7 @@ proc snapshot {} {
 }
 lassign [snapshot] masters_before pins_before
 
-# Repair on the extracted parasitics
-# Only new and resized cells may move, so every placed cell is locked around the legalization.
+# Lock every placed cell, so that only new and resized cells move in the legalization
 set block [ord::get_db_block]
 set locked {}
 foreach inst [$block getInsts] {
@@ -53,8 +52,66 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Track the changes for incremental global routing
 global_route -start_incremental
+
+# Split the clock nets with slow edges
+# Each listed net keeps the sinks on one side of their median and hands the others to a copy of its driver, which
+# hangs on the same input net and stands at the middle of its sinks.
+set handle [open $dir/slow_clock_nets.txt]
+set slow_nets [split [string trim [read $handle]] \n]
+close $handle
+set split 0
+foreach name $slow_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {![regexp {__(clk)?buf_\d+$} [$master getName]]} {
+    progress "$name is driven by [$master getName], not split"
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -real -index $axis $sinks]
+  set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set copy [odb::dbInst_create $block $master ${name}_split]
+  set copy_net [odb::dbNet_create $block ${name}_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach sink $moved {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]] / [llength $moved])}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 2}]] / [llength $moved])}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr split
+}
+progress "$split clock nets split"
+
+# Repair on the extracted parasitics
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Put a buffer between every port and its logic
+# Each port that switches must meet a buffer of its own. The placed design has one only where a long wire called for
+# it, and buffer_ports skips inputs under case analysis, so scan_en and test_mode are freed first. It leaves the clock
+# ports to their test clock muxes.
+buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin 0.03
