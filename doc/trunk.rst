@@ -9,39 +9,42 @@ Structure
 ---------
 
 The trunk runs north from the pin along x = 300 um to the middle of the band between the SRAM rows, and then east
-along that line up to 20 um short of the output FIFO SRAMs. A ``sky130_fd_sc_hd__clkbuf_16`` repeater stands at the
-pin and another 1.4 mm along the trunk, at the start of the east leg. The trunk nets carry a double-width,
-double-spacing rule on met3 and met4 and drive nothing but the next repeater and the tap inputs.
+along that line up to 20 um short of the output FIFO SRAMs. A ``sky130_fd_sc_hd__buf_16`` repeater stands at the pin
+and another at the start of the east leg. The plan had ``clkbuf_16`` repeaters, but over the 1.1 mm east leg a
+``buf_16`` is 0.07 ns faster, which the far gates need. The trunk nets carry a double-width, double-spacing rule on
+met3 and met4 and drive nothing but the next repeater and the tap inputs.
 
-Each regional gate has a tap buffer (``clkbuf_8``) on the trunk at the point nearest to the gate. The gate stands at
-the corner of its fence nearest the trunk, on the first row and site inside the fence. The free-running flops hang on
-a tap of their own at the trunk's corner, ahead of the second repeater, and each test clock mux (``u_mux_smp``,
-``u_mux_lnk``, ``u_mux_ring``) has a tap that feeds its A1 input. The muxes stand beside the pins of their functional
-clocks.
+Each regional gate has a tap buffer on the trunk at the point nearest to the gate, and the gate stands at the corner
+of its fence nearest the trunk, on the first row and site inside the fence. The taps are ``clkbuf_8``, except for
+the gates that lie at least 400 um off the trunk and 2 mm along it, whose long tap wires get a ``buf_16``. The
+free-running flops hang on a tap of their own at the trunk's corner, ahead of the second repeater, and each test
+clock mux (``u_mux_smp``, ``u_mux_lnk``, ``u_mux_ring``) has a tap that feeds its A1 input. The muxes stand beside
+the pins of their functional clocks.
 
-=======================  ==================  ======================  ==========
-Tap                      Feeds               Position on the trunk   Driven by
-=======================  ==================  ======================  ==========
-``clk_core_tap_layer0``  layer 0 gate        459 um, north leg       repeater 0
-``clk_core_tap_free``    free-running flops  1,135 um, trunk corner  repeater 0
-``clk_core_tap_layer3``  layer 3 gate        1,569 um, east leg      repeater 1
-``clk_core_tap_layer4``  layer 4 gate        1,638 um                repeater 1
-``clk_core_tap_layer1``  layer 1 gate        2,018 um                repeater 1
-``clk_core_tap_linker``  linker gate         2,173 um                repeater 1
-``clk_core_tap_layer5``  layer 5 gate        2,381 um                repeater 1
-``clk_core_tap_layer2``  layer 2 gate        2,515 um, east end      repeater 1
-``clk_core_tap_packer``  readout gate        2,515 um, east end      repeater 1
-=======================  ==================  ======================  ==========
+=======================  ==================  ======================  ===============  ==========
+Tap                      Feeds               Position on the trunk   Cell             Driven by
+=======================  ==================  ======================  ===============  ==========
+``clk_core_tap_layer0``  layer 0 gate        460 um, north leg       ``clkbuf_8``     repeater 0
+``clk_core_tap_free``    free-running flops  1,141 um, trunk corner  ``buf_8``        repeater 0
+``clk_core_tap_layer3``  layer 3 gate        1,576 um, east leg      ``clkbuf_8``     repeater 1
+``clk_core_tap_layer4``  layer 4 gate        1,644 um                ``clkbuf_8``     repeater 1
+``clk_core_tap_layer1``  layer 1 gate        2,024 um                ``buf_16``       repeater 1
+``clk_core_tap_linker``  linker gate         2,180 um                ``clkbuf_8``     repeater 1
+``clk_core_tap_layer5``  layer 5 gate        2,388 um                ``buf_16``       repeater 1
+``clk_core_tap_layer2``  layer 2 gate        2,522 um, east end      ``buf_16``       repeater 1
+``clk_core_tap_packer``  readout gate        2,522 um, east end      ``clkbuf_8``     repeater 1
+=======================  ==================  ======================  ===============  ==========
 
-Below each gate, below the free-running tap and below each test clock mux, clock_tree_synthesis builds the leaf tree.
-The SRAM clock pins are taken off their nets while the trees are built and then joined to the nearest leaf net, so
-that they are clocked with the flops around them. Each tree's root buffer is then moved beside the gate, tap or mux
-that drives it (the run record *Clock tree roots beside their drivers*).
+Below each gate, below the free-running tap and below each test clock mux, clock_tree_synthesis builds the leaf tree
+from clusters of up to 30 sinks within 100 um. The SRAM clock pins are taken off their nets while the trees are built
+and then joined to the nearest leaf net, so that they are clocked with the flops around them. Each tree's root buffer
+is then moved beside the gate, tap or mux that drives it, and the clk_core tree buffers below the roots are moved to
+the mean position of their driver and loads, which took 0.26 ns off the free-running tree.
 
-The trees are balanced in two steps. First each tree gets delay cells behind its gate, or behind its tap where it
-has no gate, until its mean flop arrival matches the slowest tree's. Then every group of flops on one net of a tree
-gets a delay cell in front of its buffer while its mean arrival lies more than the smallest delay cell short of the
-latest group. The gates themselves are not padded, so each sees only the delay of the trunk and its tap.
+The trees are padded only as far as the skew limit needs. Every tree, and then every group of flops on one leaf net,
+whose earliest sink lies more than 0.45 ns before the latest unpadded sink gets a delay cell, and no delay cell may
+bring a sink within 0.05 ns of that latest sink. The gates themselves are not padded, so each sees only the delay of
+the trunk and its tap. The latest unpadded sink therefore sets the insertion delay.
 
 Building and checking
 ---------------------

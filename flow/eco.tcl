@@ -49,7 +49,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 
@@ -111,14 +111,28 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Each port that switches must meet a buffer of its own. The placed design has one only where a long wire called for
 # it, and buffer_ports skips inputs under case analysis, so scan_en and test_mode are freed first. It leaves the clock
 # ports to their test clock muxes.
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -hold -hold_margin 0.03
+
+# Legalize the new and resized cells
+# A resized cell is unlocked too, so that it can make room for its new width.
+# Cells that the repair removed are skipped.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+check_placement -verbose
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Free the nets whose pins changed, and every net of a resized cell

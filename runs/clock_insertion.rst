@@ -142,3 +142,76 @@ with the figures from estimate_parasitics. None of the variants tried brings the
 Removing the gate taps gained about 0.25 ns on the gated trees but left the free-running tree at 3.785 ns, so the
 plan's tap structure is kept. The figures here come from placement parasitics only. The margins at the gates and at
 clk_smp must be checked again after the route and extraction.
+
+A trial of gates on the trunk
+-----------------------------
+
+After the changes above, the flow's own clock stage on the final scan database (10,034 clk_core sinks, build folder of
+the final run) gave 3.888 ns of insertion on placement parasitics, and 3.813 ns with a skew of 0.757 ns once routed
+and extracted at ss (scripts/check_clock_tree.tcl on the routed database). The latest trees were the free-running
+one, whose 1,098 flops lie all over the die five buffer levels below their tap, and the gated trees behind the second
+repeater. A gated path has seven cells below the pin: two repeaters, a tap, the gate and three tree levels, each 0.4
+to 0.6 ns at this corner.
+
+A trial stage (a copy of flow/clock.tcl, run on a copy of that scan database) took two cells off the gated paths and
+split the free-running branch:
+
+- Every gate sits beside the first trunk section, ahead of the second repeater, at the point nearest its fence corner,
+  and takes its clock straight from the trunk. The root of its tree stands beside it and drives the wire into the
+  fence, up to 1.6 mm for layer 2.
+- Each fence that holds free-running flops gets a buf_4 tap and a tree of its own (eight trees).
+- The second repeater stands 1,300 um along the trunk and drives only the free-running taps and the clk_lnk test tap.
+- Every tree root is a buf_16.
+
+It departs from the plan in three points: no gate has a tap buffer, no gate sits at its region's corner, and the
+free-running flops hang on eight taps instead of one branch. On placement parasitics it met every clock target:
+
+=================================  ==================  ========================  ========================
+Figure (placement parasitics)      Limit               Committed stage (t0)      This stage (t2)
+=================================  ==================  ========================  ========================
+clk_core insertion                 3.5 ns              3.888 ns                  3.268 ns
+clk_core skew                      0.6 ns              0.424 ns                  0.434 ns
+Gate clocks                        2.0 ns              1.145 to 1.953 ns         0.703 to 0.776 ns
+Free-running flops                                     3.474 to 3.888 ns         2.834 to 3.148 ns
+clk_smp insertion and skew         3.5 ns, 0.8 ns      3.511 ns, 0.377 ns        3.493 ns, 0.377 ns
+clk_lnk insertion and skew         3.5 ns, 0.8 ns      1.931 ns, 0.210 ns        1.909 ns, 0.210 ns
+clk_ring insertion and skew        3.5 ns, 0.8 ns      2.490 ns, 0.603 ns        2.469 ns, 0.603 ns
+Pads (trees, flop groups)                              4, 15                     10, 1
+Setup WNS clk_core, worst hold     0 ns, 0 ns          0.029 ns, 0.054 ns        0.002 ns, 0.054 ns
+Shift-mode hold buffers, slack                         11,167, 0.294 ns          11,209, 0.294 ns
+Setup WNS, hold after shift pass   0 ns, 0 ns          0.003 ns, 0.036 ns        -0.004 ns, 0.036 ns
+Stage run time at 4 threads                            179 s                     162 s
+=================================  ==================  ========================  ========================
+
+The route stage then failed on it. The first global route overflowed on 12 edges in the gcell row over the output
+FIFO SRAMs' top edge, where a free-running tree net crossed, and with that overflow allowed, the global routes gave
+-1.105 ns of clk_core setup slack before repair (-0.862 ns with the flow's stage), whose repair had not ended after 20
+minutes. The trial was stopped there, so the structure is not in the flow, and its script is not in the repository.
+Taking it up needs the FIFO SRAMs' top edge moved onto a gcell boundary (0.8 um lower), which changes the floorplan,
+and a setup repair of the longer gate enable paths (the enables now travel about 1.3 mm to the gates by the west
+corridor).
+
+=================================================================  =========================================
+Attempt (floor runs, latest unpadded sink unless noted)            Result
+=================================================================  =========================================
+Gates on the trunk, no tap, free-running flops by fence (p1)       free 3.160, layer 2 3.686 ns
+Free-running flops on three taps only (p2)                         free 3.547 ns (the controller tree spans
+                                                                   the die)
+Gates at the trunk point of their fence middle (n3)                layer 2 3.726, layer 1 3.591 ns
+Second east leg at y = 762 um for the south row (n4)               south gates 1.64 to 1.69 ns, layer 2
+                                                                   3.742, packer 3.638 ns
+No second repeater (p4)                                            gates at 1.32 ns, layer 2 3.745 ns
+SRAM clock pins on a leaf buffer of their own (p5)                 up to 0.035 ns later
+Gates at their fence corner, each on a branch driver (n6, n7)      layer 1 3.37, packer 3.43, layer 2 3.71 ns
+Branch drivers, the south row's from the west corridor (n8 to t1)  layer 2 3.518, layer 5 3.527, clk_smp
+                                                                   3.511 ns (full run t1)
+Clusters of 40 within 140 um, of 24 within 80 um (n9, n10)         layer 2 0.03 ns earlier, packer 0.11 ns
+                                                                   later; all later
+Second repeater at 1,200 um (n13)                                  layer 2 0.04 ns earlier, layer 3 behind
+                                                                   the repeater and 0.44 ns later
+Gates on the trunk, north row behind the second repeater (k1)      layer 5 3.701 ns (full run)
+Free-running taps also ahead of the second repeater (k3)           3.307 against 3.265 ns (full runs)
+Functional repair with a 0.05 ns setup margin (t6)                 0.021 ns, then -0.004 ns after the shift
+                                                                   pass, as without it
+buf_16 roots on clk_core only (t3)                                 clk_smp 3.511 ns
+=================================================================  =========================================
