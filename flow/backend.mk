@@ -84,6 +84,7 @@ $(HANDOFF)/$(DESIGN)_shift.sdc: $(HANDOFF)/inputs.sha $(BUILD)/final/$(DESIGN).o
 	VIEW=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(HANDOFF)/views_shift.log
 
 $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v: $(HANDOFF)/%: $(BUILD)/final/%
+	mkdir -p $(@D)
 	cp $< $@
 
 handoff: $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \

@@ -86,7 +86,7 @@ foreach name $slow_nets {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sinks [lsort -real -index $axis $sinks]
   set moved [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set copy [odb::dbInst_create $block $master ${name}_split]
+  set copy [odb::dbInst_create $block $master ${name}_copy]
   set copy_net [odb::dbNet_create $block ${name}_split]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
