@@ -56,24 +56,27 @@ parasitics, and ``make check-clock-bad`` shows the same check failing on the sca
 Measured arrivals
 -----------------
 
-These figures come from ``scripts/check_clock_tree.tcl`` on the clock stage's database of the final placement
-(second run of the record *First trial of the clock stage*), with parasitics estimated from placement, since that
-database has not been routed and extracted yet. Times are late arrivals from the clk_core pin.
+These figures come from ``make check-clock`` (``scripts/check_clock_tree.tcl``) on the final database, with the
+slow-corner parasitics that ``make handoff`` extracts from it (the run record *First full sign-off run*). Times are
+late arrivals from the clk_core pin, with the 5% derate.
 
 =============  ==============  ==========  =====================  ==============
 Region         Gate clock      Leaf sinks  Leaf arrivals          Leaf mean
 =============  ==============  ==========  =====================  ==============
-layer 0        1.146 ns        1,200       4.094 to 4.251 ns      4.156 ns
-layer 1        2.014 ns        1,200       4.080 to 4.261 ns      4.158 ns
-layer 2        2.150 ns        1,200       4.029 to 4.170 ns      4.083 ns
-layer 3        1.937 ns        1,200       4.037 to 4.304 ns      4.149 ns
-layer 4        1.951 ns        1,200       4.038 to 4.228 ns      4.116 ns
-layer 5        2.041 ns        1,200       4.092 to 4.257 ns      4.153 ns
-linker         1.915 ns        627         4.043 to 4.299 ns      4.105 ns
-readout        1.965 ns        1,024       4.046 to 4.288 ns      4.245 ns
+layer 0        1.059 ns        1,203       3.287 to 3.631 ns      3.459 ns
+layer 1        1.580 ns        1,203       3.245 to 3.539 ns      3.371 ns
+layer 2        1.481 ns        1,203       3.146 to 3.364 ns      3.258 ns
+layer 3        1.448 ns        1,203       3.077 to 3.235 ns      3.154 ns
+layer 4        1.466 ns        1,203       3.151 to 3.302 ns      3.221 ns
+layer 5        1.440 ns        1,203       3.067 to 3.295 ns      3.177 ns
+linker         1.622 ns        699         3.283 to 3.494 ns      3.424 ns
+readout        1.397 ns        1,019       3.241 to 3.456 ns      3.334 ns
+free-running                   1,098       3.052 to 3.576 ns      3.262 ns
 =============  ==============  ==========  =====================  ==============
 
-Over all 9,949 clk_core sinks, flops and SRAM clock pins together, the arrivals run from 4.022 to 4.306 ns.
+Over all 10,034 clk_core sinks, flops and SRAM clock pins together, the arrivals run from 3.052 to 3.631 ns. The
+routed figures lie below the placement estimates (3.443 to 3.888 ns) because the ECO stage split 69 clock nets whose
+edges were slow at the typical corner onto copies of their drivers.
 
 Targets
 -------
@@ -81,11 +84,18 @@ Targets
 =========================================  ==============  ================  ========
 Figure                                     Specification   Measured          Result
 =========================================  ==============  ================  ========
-clk_core insertion, latest sink            3.5 ns          4.306 ns          miss
-clk_core skew over flops and SRAM pins     0.6 ns          0.284 ns          met
-Gate clock from the pin                    2.0 ns          up to 2.150 ns    miss at three gates
+clk_core insertion, latest sink            3.5 ns          3.631 ns          miss
+clk_core skew over flops and SRAM pins     0.6 ns          0.579 ns          met
+Gate clock from the pin                    2.0 ns          1.059 to 1.622    met
+                                                           ns
 Gated share of clk_core flops              85%             89.0%             met
+clk_smp insertion, skew                    3.5 ns, 0.8 ns  3.226, 0.406 ns   met
+clk_lnk insertion, skew                    3.5 ns, 0.8 ns  1.915, 0.185 ns   met
+clk_ring insertion, skew                   3.5 ns, 0.8 ns  2.200, 0.505 ns   met
 =========================================  ==============  ================  ========
 
-The far taps hang about 2.4 mm along the trunk behind a single repeater, and the leaf trees take about 2 ns below
-their gates against the plan's 1.3 ns, so the trunk and the leaves both need work before the targets are met.
+The insertion delay misses by 0.13 ns. The latest sinks are the layer 0 tree and the free-running flops. A gated path
+has seven cells below the pin (two repeaters, a tap, the gate and three tree levels), each 0.4 to 0.6 ns at this
+corner. A trial that put the gates on the first trunk section without taps and split the free-running flops by fence
+met every target on placement parasitics (3.268 ns), but it departs from the plan and did not complete routing (the
+run record *clk_core insertion delay*, last section).

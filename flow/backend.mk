@@ -43,7 +43,8 @@ route: $(BUILD)/route/$(DESIGN).odb
 
 # Timing ECO on the extracted parasitics of the routed database
 # Each corner is extracted in a session of its own. A second attempt of the ECO frees the nets of pins whose access
-# points the first one lost (DRT-1231).
+# points the first one lost (DRT-1231). The stage is not yet part of the chain to the final database: in its first
+# full run it left six clk_core tap nets, which carry the trunk's non-default rule, open.
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
 	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb flow/extract.tcl flow/clock_slew.tcl flow/eco.tcl flow/lib.tcl \
 	  flow/settings.tcl flow/kit.tcl constraints/func.sdc
@@ -60,10 +61,10 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 # Fill, final database, netlist and GDS
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).odb
-	@$(STAMP) $@ $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).odb
+	@$(STAMP) $@ $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
-$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha $(BUILD)/eco/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha $(BUILD)/route/$(DESIGN).odb
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/final/finish.log
 
 $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb

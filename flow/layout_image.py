@@ -35,14 +35,16 @@ options.lefdef_config = lefdef
 
 view = pya.LayoutView(True)
 view.load_layout(def_path, options, True)
-# Leave out the tap cells, whose columns would cover the picture
+# Leave out the tap and fill cells, whose outlines would cover the picture
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
-tap = layout.cell("sky130_fd_sc_hd__tapvpwrvgnd_1")
-if tap is not None:
-    for instance in list(top.each_inst()):
-        if instance.cell_index == tap.cell_index():
-            instance.delete()
+hidden = set()
+for cell in layout.each_cell():
+    if cell.name.startswith(("sky130_fd_sc_hd__tapvpwrvgnd", "sky130_fd_sc_hd__fill")):
+        hidden.add(cell.cell_index())
+for instance in list(top.each_inst()):
+    if instance.cell_index in hidden:
+        instance.delete()
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")

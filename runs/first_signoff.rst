@@ -14,7 +14,7 @@ Findings
 =============================================  ==============================================  =======================
 Check and figure                               Cause                                           Change
 =============================================  ==============================================  =======================
-routing, lvs, drc: three south pins           the bottom row's VSS rail lies on the die's     the floorplan keeps the
+routing, lvs, drc: three south pins            the bottom row's VSS rail lies on the die's     the floorplan keeps the
 (test_mode, ttc_trigger_number[19],            south edge, and every met4 strap drops a via    south pins 1 um clear
 ttc_bunch_tag[9]) shorted to VSS on met2,      stack through met2 onto it, where the pins      of those stacks
 four m2.2 spacing errors beside others         stand
