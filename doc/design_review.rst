@@ -4,7 +4,8 @@ Design review
 Before design work the plan was reviewed by engineers who had no part in it and saw only the requirements and the
 plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could
 show with a failing case. Rows R1 to R10 come from that review. Rows S1 to S4 come from a second reading of
-the plan and the requirements, which worked cases through resets, framing and the packer. The fixes are part of *Plan of csc_reduction* and *Interface of
+the plan and the requirements, which worked cases through resets, framing and the packer. Row M1 comes from the
+measured clock stage, which changed the trunk's cells. The fixes are part of *Plan of csc_reduction* and *Interface of
 csc_reduction*. A bench run is named by its plusargs (``test=NAME``).
 
 .. list-table::
@@ -122,3 +123,11 @@ csc_reduction*. A bench run is named by its plusargs (``test=NAME``).
        It is then bound by the output port at about 215 cycles (*Plan of csc_reduction*, section Throughput).
      - Bench run ``test=workload`` (14 two-segment events back to back) at 24 strips, the value in ``csc_pkg``:
        357.15 cycles between events against 359.3. At other values the budget alone covers it.
+   * - M1
+     - At ss a clkbuf_16 takes 0.3 to 0.6 ns, not the 0.3 ns of the budget, so the layer 1, 2 and 5 gates arrived
+       2.01 to 2.15 ns from the pin and the insertion came to 4.3 ns on the first clock runs.
+     - serious
+     - buf_16 repeaters, buf_16 taps for the far gates, clustered leaf trees with their buffers moved to the middle
+       of their pins, and padding only to a 0.45 ns spread. The gates then arrive within 1.85 ns, but the insertion
+       delay (3.813 ns) and the skew (0.757 ns) still miss on the routed database.
+     - Project clock check (``make check-clock``) and the trunk record. Open in ``signoff/pending``.

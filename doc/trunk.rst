@@ -57,26 +57,26 @@ Measured arrivals
 -----------------
 
 These figures come from ``make check-clock`` (``scripts/check_clock_tree.tcl``) on the final database, with the
-slow-corner parasitics that ``make handoff`` extracts from it (the run record *First full sign-off run*). Times are
-late arrivals from the clk_core pin, with the 5% derate.
+slow-corner parasitics that ``make handoff`` extracts from it (the run record *Final sign-off run*). Times are late
+arrivals from the clk_core pin, with the 5% derate.
 
 =============  ==============  ==========  =====================  ==============
 Region         Gate clock      Leaf sinks  Leaf arrivals          Leaf mean
 =============  ==============  ==========  =====================  ==============
-layer 0        1.059 ns        1,203       3.287 to 3.631 ns      3.459 ns
-layer 1        1.580 ns        1,203       3.245 to 3.539 ns      3.371 ns
-layer 2        1.481 ns        1,203       3.146 to 3.364 ns      3.258 ns
-layer 3        1.448 ns        1,203       3.077 to 3.235 ns      3.154 ns
-layer 4        1.466 ns        1,203       3.151 to 3.302 ns      3.221 ns
-layer 5        1.440 ns        1,203       3.067 to 3.295 ns      3.177 ns
-linker         1.622 ns        699         3.283 to 3.494 ns      3.424 ns
-readout        1.397 ns        1,019       3.241 to 3.456 ns      3.334 ns
-free-running                   1,098       3.052 to 3.576 ns      3.262 ns
+layer 0        1.088 ns        1,203       3.324 to 3.542 ns      3.468 ns
+layer 1        1.738 ns        1,203       3.400 to 3.552 ns      3.499 ns
+layer 2        1.848 ns        1,203       3.522 to 3.663 ns      3.618 ns
+layer 3        1.832 ns        1,203       3.503 to 3.624 ns      3.573 ns
+layer 4        1.832 ns        1,203       3.543 to 3.698 ns      3.623 ns
+layer 5        1.757 ns        1,203       3.416 to 3.513 ns      3.472 ns
+linker         1.796 ns        699         3.460 to 3.672 ns      3.601 ns
+readout        1.842 ns        1,019       3.747 to 3.813 ns      3.781 ns
+free-running                   1,098       3.056 to 3.645 ns      3.270 ns
 =============  ==============  ==========  =====================  ==============
 
-Over all 10,034 clk_core sinks, flops and SRAM clock pins together, the arrivals run from 3.052 to 3.631 ns. The
-routed figures lie below the placement estimates (3.443 to 3.888 ns) because the ECO stage split 69 clock nets whose
-edges were slow at the typical corner onto copies of their drivers.
+Over all 10,034 clk_core sinks, flops and SRAM clock pins together, the arrivals run from 3.056 to 3.813 ns. On
+placement parasitics the stage had them at 3.443 to 3.888 ns. Routed, the free-running flops near the trunk come
+earlier and the readout tree stays the latest, so the spread grows from 0.45 to 0.76 ns.
 
 Targets
 -------
@@ -84,18 +84,20 @@ Targets
 =========================================  ==============  ================  ========
 Figure                                     Specification   Measured          Result
 =========================================  ==============  ================  ========
-clk_core insertion, latest sink            3.5 ns          3.631 ns          miss
-clk_core skew over flops and SRAM pins     0.6 ns          0.579 ns          met
-Gate clock from the pin                    2.0 ns          1.059 to 1.622    met
+clk_core insertion, latest sink            3.5 ns          3.813 ns          miss
+clk_core skew over flops and SRAM pins     0.6 ns          0.757 ns          miss
+Gate clock from the pin                    2.0 ns          1.088 to 1.848    met
                                                            ns
 Gated share of clk_core flops              85%             89.0%             met
-clk_smp insertion, skew                    3.5 ns, 0.8 ns  3.226, 0.406 ns   met
-clk_lnk insertion, skew                    3.5 ns, 0.8 ns  1.915, 0.185 ns   met
-clk_ring insertion, skew                   3.5 ns, 0.8 ns  2.200, 0.505 ns   met
+clk_smp insertion, skew                    3.5 ns, 0.8 ns  3.221, 0.405 ns   met
+clk_lnk insertion, skew                    3.5 ns, 0.8 ns  1.899, 0.228 ns   met
+clk_ring insertion, skew                   3.5 ns, 0.8 ns  2.399, 0.653 ns   met
 =========================================  ==============  ================  ========
 
-The insertion delay misses by 0.13 ns. The latest sinks are the layer 0 tree and the free-running flops. A gated path
-has seven cells below the pin (two repeaters, a tap, the gate and three tree levels), each 0.4 to 0.6 ns at this
-corner. A trial that put the gates on the first trunk section without taps and split the free-running flops by fence
-met every target on placement parasitics (3.268 ns), but it departs from the plan and did not complete routing (the
-run record *clk_core insertion delay*, last section).
+The insertion delay misses by 0.31 ns and the skew by 0.16 ns. A gated path has seven cells below the pin (two
+repeaters, a tap, the gate and three tree levels), each 0.4 to 0.6 ns at this corner, and the readout tree behind the
+second repeater is the latest. The ECO stage, which split 69 slow clock nets onto copies of their drivers, brought
+the insertion to 3.631 ns and the skew to 0.579 ns, but it is not in the chain yet (see the README). A trial that put
+the gates on the first trunk section without taps and split the free-running flops by fence met every target on
+placement parasitics (3.268 ns), but it departs from the plan and did not complete routing (the run record
+*clk_core insertion delay*, last section).

@@ -13,3 +13,10 @@ place 6 (pedestal read registered; padded second pass),place (crashed in checkPa
 place 7 (tie cells not padded),place,24,40914,641174,0.217,0,0.236,,place_pedestal_read.rst
 clock trial (third placement copy; trunk and leaf trees),clock,24,59034,,0.160,0,0.051,,clock_trial.rst
 clock on the final placement (scan and trees),clock,24,40914,,0.000,0,0.051,,clock_trial.rst
+route (first routed database; antenna repair in a session of its own),route,24,40914,,,,,0,first_signoff.rst
+synthesis keeping every register,synth,24,40941,,,,,,first_signoff.rst
+place 8 (pins off the grid stacks and above the FIFO SRAMs),place,24,40941,649878,-0.305,-0.378,0.176,,first_signoff.rst
+clock 3 corners (buf_16 trunk and far taps; padding to the skew target),clock,24,40941,,0.029,0,0.054,,clock_insertion.rst
+gates on the trunk (trial; route stopped),clock,24,40941,,0.002,0,0.054,12,clock_insertion.rst
+route 3 (final),route,24,40941,,0.008,0,0.105,0,signoff_final.rst
+eco 1 (ports buffered; 69 clock nets split; six tap nets left open),eco,24,40941,,0.169,0,0.067,,signoff_final.rst
