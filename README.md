@@ -11,8 +11,8 @@ four clocks, a planned clk_core trunk with eight regional clock gates, and a sca
 ## Status
 
 The design is **not signed off**. The whole flow runs at full size from synthesis to GDS, and the whole sign-off
-(`signoff run`, both modes, all three corners) has run on the final database: @@VERDICT@@. RTL is frozen at commit
-@@FREEZE@@ (see below). Figures come from the runs named in the table, on commit @@COMMIT@@; `runs/runs.csv` lists
+(`signoff run`, both modes, all three corners) has run on the final database and leaves the items under Open. RTL is frozen (see below). Figures come from the
+runs named in the table, made with the flow of commit 33299e8; `runs/runs.csv` lists
 every run and `runs/signoff.csv` holds the recorded sign-off figures.
 
 Closed:
@@ -49,7 +49,7 @@ Open:
 
 ## RTL freeze
 
-The RTL is frozen at commit @@FREEZE@@, whose `rtl/` is that of commit 0929df7. The first full sign-off run asked for
+The RTL is frozen as of commit 6b49c7d, whose `rtl/` is that of commit 0929df7. The first full sign-off run asked for
 no RTL change: its fixes went into synthesis (every register kept), the floorplan (pins), scan stitching (scan_out
 gating) and the back end. From now on an RTL change needs a reason from a report, a review or a failing test, and
 the floorplan (die, macros, pins) stays as it is.
