@@ -11,7 +11,8 @@ four clocks, a planned clk_core trunk with eight regional clock gates, and a sca
 ## Status
 
 The design is **not signed off**. The whole flow runs at full size from synthesis to GDS, and the whole sign-off
-(`signoff run`, both modes, all three corners) has run on the final database and leaves the items under Open. RTL is frozen (see below). Figures come from the
+(`signoff run`, both modes, all three corners) has run on the final database and ends on SIGNOFF OPEN: 26 checks
+pass, and antenna, clocks and electrical stay open under `signoff/pending`. RTL is frozen (see below). Figures come from the
 runs named in the table, made with the flow of commit 33299e8; `runs/runs.csv` lists
 every run and `runs/signoff.csv` holds the recorded sign-off figures.
 
@@ -61,7 +62,7 @@ stated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 40,000 (ceiling 80,000) | 40,933 synthesized, 61,231 placed with scan, trees, repair and diodes | sign-off run `build/signoff/full` |
+| Cells | about 40,000 (ceiling 80,000) | 40,933 synthesized, 61,231 placed with scan, trees, repair and diodes | final sign-off run (`runs/signoff_final.rst`) |
 | Die and utilization | 1.2 to 1 at 44% at the floorplan | 2,740 x 2,280 um, 47.3% at the end | sign-off run |
 | Event cycles per strip | at most 15.0 | 14.88 (357.15 cycles at 24 strips) | bench `test=workload` |
 | Road association | at most 14 cycles | 11 | bench, every run |
