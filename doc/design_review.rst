@@ -15,7 +15,10 @@ on the trunk, free-running trees by region), which was given only the requiremen
 failing cases through it in the same way. Rows D1 to D6 come from a review of the revised clk_smp clocking (a trunk
 with a tree for each region, ECO padding of the other clocks' trees and the leaf split), given only the requirements
 and that subsection, in the same way. Its delays are worked by hand from typical cell figures, so its fixes were
-weighed against the measured runs. The fixes are part of *Plan of csc_reduction* and
+weighed against the measured runs. Rows E1 to E8 come from a review of the release 1.1 plan (*Release 1.1: strip
+mask*) and the specification's new register, given only the requirements, the architecture and those documents, which
+worked writes during an event, resets of one domain in mid-write, masked strips at the edges and beside a maximum,
+the gated share and the clk_core skew through the plan. The fixes are part of *Plan of csc_reduction* and
 *Interface of csc_reduction*. A bench run is named by its plusargs (``test=NAME``).
 
 .. list-table::
@@ -262,3 +265,63 @@ weighed against the measured runs. The fixes are part of *Plan of csc_reduction*
        The ECO now gives any leaf net over 140 ps at tt on its extracted parasitics a second leaf buffer for its
        far half; in run D it split that net, and the check read 131.75 ps at worst.
      - Sign-off clocks check (clock-pin slew at the typical corner), which passes on run D's final database.
+   * - E1
+     - A write frame to ``STRIP_MASK[2]`` has arrived whole and its request is on its way to clk_core when
+       ``rst_ring_n`` falls. The frame is lost and never answered, yet the register takes the new value. The plan
+       said such a write was lost whole, and the specification gave no outcome.
+     - moderate
+     - The specification (*Resets*) and the plan now say that a write whose frame had arrived whole can still take
+       effect although its answer is lost, and that a frame cut before its last byte is lost.
+     - Bench ``test=reset_ring`` on the patched RTL runs a write cut after byte 5, which leaves the register as it
+       was. A write whose frame arrived whole before the reset is not run.
+   * - E2
+     - A 10 ns pulse on ``rst_core_n`` can fall between two clk_ring edges, so the ring side's crossing reset never
+       sees it, while the register file's copy of the request toggle returns to 0. The last write is then carried
+       out again after the reset.
+     - moderate
+     - None in release 1.1. The crossing is that of release 1.0 and serves every register alike. The case needs a
+       reset shorter than three clk_ring cycles, which the specification does not allow for, and is listed as open.
+     - Not covered by a test.
+   * - E3
+     - Each new flop goes on the nearest leaf with the earliest arrival, with no limit per leaf. A layer's 25 new
+       flops could all land on one leaf of 24 sinks, which breaks the cluster size behind the clock-pin slew limit.
+     - moderate
+     - At most four new sinks a leaf, among the leaves within 150 um, the earliest first.
+     - Project clock check and the sign-off clocks check on the ECO's final database.
+   * - E4
+     - Every free site of the 1.0 final database holds a fill cell, so the ECO's new cells displace start cells that
+       ``[frozen]`` counts, and the plan named no exception for them.
+     - moderate
+     - The ECO takes the fill out before it places new cells and the finish stage fills again. The fill and the
+       start cells that the ECO removes are listed under ``except`` with their reasons.
+     - Sign-off frozen check of the ECO configuration.
+   * - E5
+     - Yosys numbers mapped cells per module, and adding logic to the register file and the accumulator renames
+       their cells. A comparison by cell name alone then takes unchanged logic for new logic.
+     - moderate
+     - Modules are compared whole (names, masters and a one-to-one net map), and inside changed modules each net is
+       matched to a start net by the structure of its cone. Cells without a match are brought in, and the
+       equivalence check proves the result against the patched RTL's netlist.
+     - Sign-off equiv of the ECO configuration.
+   * - E6
+     - Strip 0 took its flag straight from the register, so bit 0 of the sampled mask was never read and its flop
+       served no function.
+     - minor
+     - The mask is sampled a cycle earlier, as strip 0 of the last time sample enters the pedestal subtraction, and
+       every bit of the sampled copy is read. 24 new flops a layer.
+     - Bench ``test=clusters`` on the patched RTL (masked strips 0 and 23, each followed by the same charges
+       unmasked).
+   * - E7
+     - ``STRIP_MASK`` holds bits ``STRIPS``-1 to 0, but the ring request carries 24 data bits, so strips above 23
+       could not be masked at a larger ``STRIPS``.
+     - minor
+     - The plan states that the register covers ``STRIPS`` up to 24, the built size.
+     - Not a test item. ``STRIPS`` is 24.
+   * - E8
+     - A ``STRIP_MASK`` frame that starts in the first clk_ring cycle after ``rst_core_n`` rises has no stated
+       outcome: the specification does not say when a clk_core reset ends for the ring port.
+     - minor
+     - None in release 1.1. The behaviour is that of release 1.0 for every register, and the frame is answered
+       either not ready or normally.
+     - Bench ``test=reset_core`` on the patched RTL writes in the first clk_ring cycle after the release and
+       accepts either answer, with a refused write sent again.

@@ -109,6 +109,14 @@ the layer counts as 0)::
 h is the cluster position in half-strips. The block keeps the first four maxima of a layer in strip order, and sets the
 layer's overflow flag when there are more.
 
+From release 1.1, a strip can be left out of cluster finding by setting its bit in ``STRIP_MASK[l]``. A masked strip
+k is taken as Q[k] = 0 in every test and sum above: in its own maximum test, in its neighbours' tests and in the S and
+D of every cluster that contains it. So a masked strip is never a maximum (0 > ``THRESHOLD[l]`` never holds), and it
+cannot pull a neighbour's centroid. Strips 0 and ``STRIPS`` - 1 are masked in the same way, and the neighbour outside
+the layer still passes its test. A layer with every strip masked has no cluster. The mask acts on cluster finding
+alone: the samples of a masked strip are stored as before, and a strip run of the packer that covers the strip
+carries them.
+
 Segments
 --------
 
@@ -268,12 +276,17 @@ Address        Name         Type  Reset         Content
                                                 any write clears it
 0x0006         EVENTS       RO    0             events whose trailer has left on the link, wraps
 0x0010+l       THRESHOLD    RW    40            bits 14:0, cluster threshold of layer l (l = 0 to 5)
+0x0018+l       STRIP_MASK   RW    0             bits ``STRIPS``-1:0, bit k leaves strip k of layer l out of cluster
+                                                finding; ``STRIPS`` of 24 at most (release 1.1; in release 1.0 the
+                                                addresses are not in the map)
 0x0100+64l+k   PEDESTAL     RW    0             bits 11:0, pedestal of strip k of layer l (k < ``STRIPS``)
 =============  ===========  ====  ============  ===================================================================
 
-Settings take effect as follows. ``THRESHOLD[l]`` is sampled when layer l starts the last time sample of an event.
+Settings take effect as follows. ``THRESHOLD[l]`` and ``STRIP_MASK[l]`` are sampled when layer l starts the last
+time sample of an event.
 ``SLOPE``, ``WINDOW`` and ``MIN_LAYERS`` are sampled when the linker starts an event. So a write while an event is in
-progress takes effect from the next event at the latest, and which of the two events it reaches first is free. A
+progress takes effect from the next event at the latest, and which of the two events it reaches first is free. Writes
+to ``THRESHOLD`` and ``STRIP_MASK`` land whether or not the layer is working on an event. A
 ``PEDESTAL`` write lands between two samples of an event; samples of that strip after it use the new value. To get
 consistent charges, write pedestals while no event is in progress.
 
@@ -312,7 +325,8 @@ rst_lnk_n      ``link_valid`` is low during the reset. The event being sent is a
                first. An event whose trailer left in the last 8 clk_lnk cycles before the reset can be sent
                twice. The receiver must restart its framing with this reset and drop a repeated trigger number.
 rst_ring_n     Frames inside the node are lost; ``ring_out_frame`` is low during the reset. Registers keep their
-               values.
+               values. A write whose frame had arrived whole before the reset can still take effect, although its
+               answer is lost with the frame.
 =============  =================================================================================================
 
 A reset ends for a port when the port shows that it accepts again, and the first access after that is served

@@ -388,3 +388,48 @@ What is not covered
   count the damaged event or not.
 * A core reset while the lanes carry an event is tested once, and that event is only required not to reach the link.
 * Each run uses one ``clk_core`` period. Clock phases are fixed, so some edge orderings between domains never occur.
+
+Release 1.1: strip mask
+-----------------------
+
+The strip mask of release 1.1 is verified on the patched copy that ``make mask-source`` builds: the patch in ``eco/``
+changes the model, the testbench and the RTL, and the copy's cases are written by the patched generator. The model
+takes a masked strip's charge as 0 before every maximum test and before S and D, and its packer still reads the
+strip's raw samples. Settings blocks hold 15 + 6 ``STRIPS`` words, with ``STRIP_MASK`` 0 to 5 after ``THRESHOLD``. A
+case flag (64) tells the bench to write the next case's masks while this case is on the lanes, from the lane cycle in
+bits 31:16 of the flags, and the event's words must then match either the settings before the write or those after
+it, never a mixture. The bench takes its case folder from ``+cases``, so that the copy's bench reads the copy's cases.
+
+The new checks are folded into four of the twelve runs, since the sign-off command allows no more:
+
+============  ==============================================================================================
+Run           Strip mask checks
+============  ==============================================================================================
+clusters      masked noisy strips beside real maxima (on either side, two strips away, on a plateau, on the
+              key layer and on layer 5); masked strips 0 and 23 and strips 1 and 22, each followed by the same
+              charges unmasked; every strip of the key layer masked at threshold 0, then every strip of the other
+              five layers; the first sample of the last time sample missing while the mask changes; writes during
+              an event in 22 key-layer cases and 4 for each other layer, of which a write answered before the lanes
+              send the last time sample must reach the event
+registers     reset value 0 of all six masks, all ones read back as 0x00FF_FFFF, a different value a layer
+              covering every bit, thresholds untouched by mask writes, unmapped neighbours (0x0017, 0x001E,
+              0x001F, 0x0008, 0x0038), and a mask write and read in test mode
+reset_core    masks set before a core reset do not act on the two events after it and read 0; a mask write that
+              starts in the first clk_ring cycle after ``rst_core_n`` rises is answered, or refused and sent
+              again, and reads back
+reset_ring    a mask write cut by ``rst_ring_n`` after byte 5 leaves the register as it was; a mask write in the
+              first clk_ring cycle after the release is answered with status 0xC0 and reads back
+============  ==============================================================================================
+
+All twelve runs pass on the patched RTL in 6.5 s of simulation together, and the four-state simulation passes on
+it unchanged. The sign-off mutants of the patched configuration catch 30 of 30 in all modules and 15 of 20 in the
+control logic. Two of the drawn mutants fall in the new logic (``sample_valid`` stuck at 0 in the mask sampling, and
+the sampling stuck at 1 on layer 4), and both are caught. The five control survivors are those of release 1.0 under new
+numbers. Eight further mutants of the new logic were run by hand on a scratch copy, outside the sign-off command. Six
+were caught. Two survive and are equivalent at the ports: a masked strip that leaks bit 15 of its charge holds 0 or
+-32768, and -32768 is never a maximum, passes every neighbour test as 0 does and is clamped to 0 in the sums; and the
+reset of the sampled mask copy can be dropped, because the copy is read only for final-sample charges, which always
+follow its load at strip 0 of the event's last time sample.
+
+Not covered: masks wider than 24 strips, which the ring cannot write (the register covers ``STRIPS`` of 24 at most,
+the built size), and a reset pulse shorter than three clk_ring cycles (review row E2).
