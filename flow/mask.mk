@@ -173,7 +173,7 @@ $(MASK)/handoff/views.done: $(MASK)/handoff/inputs.sha
 	cp $(MASK)/final/$(DESIGN).gds $(MASK)/final/$(DESIGN).v $(MASK)/handoff/
 	touch $@
 
-.PHONY: mask-eco mask-handoff mask-check mask-signoff
+.PHONY: mask-eco mask-handoff mask-check mask-signoff mask-removed-list
 mask-eco: $(MASK)/final/$(DESIGN).odb
 mask-handoff: $(MASK)/handoff/views.done
 
@@ -192,9 +192,26 @@ mask-check: mask-handoff
 	exit $$status
 
 # Sign-off of the ECO, after that of release 1.0
-mask-signoff: mask-handoff mask-source
+mask-signoff: mask-handoff mask-source mask-removed-list
 	status=0; \
 	signoff run signoff/csc_reduction_mask.toml -D build=$(BUILD) --out $(BUILD)/signoff/mask --record \
 	  -j $(THREADS) || status=1; \
 	$(MAKE) -k mask-check || status=1; \
 	exit $$status
+
+# Exceptions of the frozen check
+# The fill, which the ECO takes out and the finish stage puts back, the new flops as clock-tree sinks, and the start
+# cells that the ECO stage records as removed. The list is committed, so that the frozen check names each exception,
+# and written anew from the stage's record before each sign-off run.
+MASK_EXCEPT := FILLER_* u_registers.strip_mask* u_registers.data?2??$$_DFFE_PP_ u_ring.request_data?2??$$_DFFE_PP_ \
+  u_layer*.u_region.u_accumulator.layer_mask*
+
+mask-removed-list: $(MASK)/route/$(DESIGN).odb
+	{ echo "# Exceptions of the strip mask ECO's frozen check"; \
+	  echo "# Written by make mask-removed-list from its own patterns and the ECO stage's record of removed cells"; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  for pattern in $(foreach pattern,$(MASK_EXCEPT),'$(pattern)'); do echo "  \"$$pattern\","; done; \
+	  sed 's/\\\[/*/g; s/\\\]/*/g; s/.*/  "&",/' $(MASK)/route/removed_cells.txt; \
+	  echo "]"; } > signoff/csc_reduction_mask_removed.toml
+	@echo "mask: $$(grep -c . $(MASK)/route/removed_cells.txt) removed cells listed in signoff/csc_reduction_mask_removed.toml"

@@ -1,6 +1,6 @@
 # Sign-off configuration of the strip mask ECO
 
-include = "signoff/csc_reduction.limits.toml"
+include = ["signoff/csc_reduction.limits.toml", "signoff/csc_reduction_mask_removed.toml"]
 
 # A name of its own keeps the ECO's recorded figures and open items apart from those of release 1.0.
 name = "csc_reduction-mask"
@@ -20,13 +20,14 @@ odb = "$build/mask/$stage/csc_reduction.odb"
 gds = "$build/mask/final/csc_reduction.gds"
 
 # Start database, the 1.0 final one
-# The exceptions are the start cells that the ECO removes and its new flops as clock-tree sinks. The list stays empty
-# until the ECO stage has run and reported their names, so that no name is guessed.
+# The fill is taken out before the new cells are placed and put back by the finish stage. The new flops join the
+# clock trees as sinks. The start cells that the ECO removes, because they drive nothing once the changed registers
+# take their new cones, are listed by name. The exceptions stand in the included file, which make mask-removed-list
+# writes from the ECO stage's record.
 [frozen]
 start = "$build/final/csc_reduction.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "cells that the strip mask ECO removes because they no longer drive anything, and its new flops as clock-tree sinks"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "fill that the ECO takes out and the finish stage puts back, the ECO's new flops as clock-tree sinks, and the start cells that the ECO removes because they no longer drive anything"
 
 # ECO figures
 [[goal]]
