@@ -319,9 +319,39 @@ if {$pass eq "edit"} {
     dict set position [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
-  for {set round 0} {$round < 30} {incr round} {
+  # Keep each new flop beside the flops of its own clock
+  # A flop whose connections pull it away from its clock's flops (a sampled mask bit between the register file and
+  # its layer, say) is set on the nearest flop of its clock after the first rounds and stays there, so that its leaf
+  # net stays short. The logic cells then settle between their connections.
+  set clock_reach [expr {100 * $dbu}]
+  set settled {}
+  for {set round 0} {$round < 60} {incr round} {
+    if {$round == 30} {
+      foreach entry $eco_clocks {
+        lassign $entry name clock
+        set db_name [db_name $name]
+        lassign [dict get $position $db_name] cx cy
+        set best ""
+        set best_distance Inf
+        foreach peer [dict get $eco_clock_peers $clock] {
+          set peer_inst [$block findInst [db_name $peer]]
+          if {$peer_inst eq "NULL"} continue
+          lassign [$peer_inst getLocation] x y
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $x $y]
+          }
+        }
+        if {$best_distance > $clock_reach} {
+          dict set position $db_name $best
+        }
+        dict set settled $db_name 1
+      }
+    }
     set moved {}
     foreach inst $new_cells {
+      if {[dict exists $settled [$inst getName]]} continue
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -421,7 +451,8 @@ if {$pass eq "edit"} {
 
   # Put each new flop on a leaf of its own tree
   # Among the leaf nets of the flop's clock within 150 um, the one whose sinks switch earliest takes it, with at most
-  # four new sinks a leaf, so that the added load does not move the latest sinks of clk_core.
+  # four new sinks a leaf, so that the added load does not move the latest sinks of clk_core. With no such leaf in
+  # reach, the nearest leaf with room takes it.
   set leaf_reach [expr {150 * $dbu}]
   set leaf_limit 4
   set leaf_load {}
@@ -459,6 +490,7 @@ if {$pass eq "edit"} {
     }
     if {$choice eq ""} {
       foreach {key data} $leaves {
+        if {[dict exists $leaf_load $key] && [dict get $leaf_load $key] >= $leaf_limit} continue
         if {$choice eq "" || [lindex $data 0] < [lindex $choice 3]} {
           set choice [list $key [lindex $data 1] [lindex $data 2] [lindex $data 0]]
         }
@@ -742,10 +774,6 @@ detailed_placement
 check_placement -verbose
 global_connect
 report_timing_summary $dir
-if {$pass eq "edit"} {
-  write_db $dir/placed.odb
-  progress "wrote $dir/placed.odb"
-}
 
 # Free the nets whose pins changed
 set freed {}
@@ -772,6 +800,28 @@ if {[file exists $lost_file]} {
     }
   }
   close $handle
+}
+# Free the routed nets that run over new cells in li1 or met1
+# New cells stand where fill stood, under routes that the fill allowed. Left in place, those routes conflict with the
+# new cells' pins, and the first edit of this ECO started detailed routing with 81,189 violations. Routed again
+# from the start, they go round the new cells.
+if {$pass eq "edit"} {
+  write_db $dir/placed.odb
+  exec openroad -python -no_init flow/mask_overlaps.py $dir/placed.odb $start_file $dir/overlapping_nets.txt \
+    >@ stdout 2>@ stderr
+  set handle [open $dir/overlapping_nets.txt]
+  set kept_rule 0
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $freed $name]} continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr kept_rule
+      continue
+    }
+    dict set freed $name 1
+  }
+  close $handle
+  progress "$kept_rule nets with a non-default rule over new cells keep their routes"
 }
 foreach name [dict keys $freed] {
   set net [$block findNet $name]
