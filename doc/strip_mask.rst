@@ -66,8 +66,11 @@ sources. The ECO stage (``flow/mask_eco.tcl``) then works on the 1.0 final datab
    the clk_core skew margin of 27 ps in 1.0 is not spent and no leaf grows much past its 1.0 cluster size.
 #. Stitch each new flop into the chain that passes its nearest flop on the same clock tree, between two flops of that
    tree, so that no lockup latch is needed.
-#. Repair slew, setup and hold in both modes with every start cell held, route only the changed nets (the trunk nets
-   keep their rule and their wires), repair antennas, fill, and write the GDS and the hand-off views.
+#. Repair slew, setup and hold with every start cell and every net into a start cell held, so that repair only
+   buffers and sizes new logic. Route the changed nets, and the routed nets whose li1 or met1 shapes lie over a new
+   cell, which stood on fill before (the trunk nets keep their rule and their wires), and repair antennas.
+#. Repair timing again in functional and then shift mode on parasitics extracted from the routed result, fill, and
+   write the GDS and the hand-off views with the 1.0 scripts.
 
 The ECO has its own sign-off configuration, ``signoff/csc_reduction_mask.toml``, with the same limits and a
 ``[frozen]`` table that starts from the 1.0 final database. It keeps the ports, the pins and their order, the outline

@@ -45,3 +45,9 @@ run D eco trial 2 (flow f7e677b: segmentation fault in the second antenna round 
 run D eco trial 3 (flow a620823: buffer chain on the tie net left 2383 um to three flops; stopped in the shift pass),eco,24,41380,,,,,,,closure.rst
 run D eco (flow bd37585: tie net given two ties; read-strip leaf split; four SRAM clock buffers to clkbuf_8; no setup or hold repair needed),eco,24,41380,,0.377,0,0.055,,0,closure.rst
 sign-off run D (SIGNOFF PASS; 29 checks pass; clock-pin slew 131.75 ps at tt; worst slew 0.81 ns at ss),signoff,24,41372,704394,0.375,0,0.053,,0,closure.rst
+sign-off rebuild of 1.0 (clean checkout of 6e3a72f; SIGNOFF PASS; 29 checks; runs/signoff.csv unchanged),signoff,24,41372,704394,0.375,0,0.053,,0,strip_mask_eco.rst
+mask edit trial 1 (mask after the charge register; setup -0.883 ns at placement; stopped),mask_eco,24,42710,,-0.883,-2.553,0.109,,,strip_mask_eco.rst
+mask edit trial 2 (RSZ-3006 buffer before held start cells),mask_eco,24,42710,,,,,,,strip_mask_eco.rst
+mask edit trial 3 (STA-0565 set_dont_use after the edits),mask_eco,24,42710,,,,,,,strip_mask_eco.rst
+mask edit trial 4 (segmentation fault in the incremental global route after cells were deleted at once),mask_eco,24,42659,,0.377,0,0.098,,,strip_mask_eco.rst
+mask edit trial 5 (detailed route from 81189 violations; stopped in its second pass at 78185),mask_eco,24,42659,,0.377,0,0.098,,81189,strip_mask_eco.rst

@@ -4,9 +4,15 @@
 except = [
   "FILLER_*",
   "u_registers.strip_mask*",
-  "u_registers.data?2??$_DFFE_PP_",
-  "u_ring.request_data?2??$_DFFE_PP_",
   "u_layer*.u_region.u_accumulator.layer_mask*",
+  "u_registers.data*20*$_DFFE_PP_",
+  "u_ring.request_data*20*$_DFFE_PP_",
+  "u_registers.data*21*$_DFFE_PP_",
+  "u_ring.request_data*21*$_DFFE_PP_",
+  "u_registers.data*22*$_DFFE_PP_",
+  "u_ring.request_data*22*$_DFFE_PP_",
+  "u_registers.data*23*$_DFFE_PP_",
+  "u_ring.request_data*23*$_DFFE_PP_",
   "ANTENNA_1161",
   "ANTENNA_1162",
   "ANTENNA_1163",

@@ -4,11 +4,54 @@ csc_reduction is the cathode-strip cluster and segment reduction engine of a CSC
 event it stores eight 12-bit time samples of each strip on six chamber layers, finds charge clusters on each layer,
 links them across the layers into segments along five slope roads, and sends only the strips near a segment on a
 32-bit valid/ready link. It is one flat sky130 block (sky130_fd_sc_hd) clocked at 75 MHz, with eight SRAM macros,
-four clocks, a planned clk_core trunk with eight regional clock gates, and a scan shift mode.
+four clocks, a planned clk_core trunk with eight regional clock gates, and a scan shift mode. Release 1.1 adds a strip
+mask register for each layer, made as a functional ECO on the signed-off 1.0 database (*Release 1.1: strip mask*).
 
 ![Routed layout](doc/layout_routed.png)
 
-## Status
+## Releases
+
+| Release | Commit | Flow commit | Run | Verdict |
+|---|---|---|---|---|
+| 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
+| 1.1 | not released | see below | strip mask ECO (*Strip mask ECO*) | not signed off: the ECO stage has not yet reached its routed database |
+
+Release 1.0 stands. Its clean rebuild from commit 6e3a72f, with an empty build folder and 8 threads, ended on SIGNOFF
+PASS csc_reduction: 29 passed, with `runs/signoff.csv` unchanged, and every project check passed with the figures
+below (clk_core 3.238 / 0.573 ns, gated share 89.0%, scan shift 8 of 8 chains). The 1.0 RTL, testbench, model,
+scripts and sign-off configuration are as they were, so `make` still rebuilds that database.
+
+## Status of release 1.1
+
+Closed:
+
+* Specification: `STRIP_MASK[l]` at 0x0018+l, sampled with `THRESHOLD[l]`, and what "left out" means at the layer
+  edges and for the packer (*Interface of csc_reduction*). Plan and ECO plan in *Release 1.1: strip mask*, reviewed
+  with rows E1 to E8 of the review table.
+* RTL, model and testbench as one patch, `eco/strip_mask.patch`, which `make mask-source` applies to a copy, whose
+  cases the patched generator writes. On that copy: sign-off lock, design and bench pass (18 of 18 items, all twelve
+  runs), the mutants check passes (30 of 30, and 15 of 20 in the control logic, the 1.0 survivors), and the
+  four-state simulation passes. The mask is applied where the final charge is stored, since the finder's own paths
+  have the least slack of the layer.
+* The ECO stage (`scripts/eco_cones`, `flow/mask_eco.tcl`, `flow/mask.mk`): the patched netlist's new registers (296
+  flops) and changed registers' cones are brought into the 1.0 final database with every start cell locked and
+  held, the new flops join leaves of their own clock (at most four a leaf) and the scan chains behind a flop of the
+  same leaf, and the changed nets are routed; two repair passes on extracted parasitics, fill and the hand-off views
+  follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml` has the same limits and a
+  `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's record.
+
+Open:
+
+* The ECO has not reached a routed database. Five trials of its edit pass on run D's database stopped or were
+  stopped, each for a cause that the next fixed (*Strip mask ECO*), and the sixth, with the routes over new cells
+  freed, was still in its incremental global route when this was written, as was the clean run of the same stage.
+  So none of the ECO's sign-off checks has run on a layout, and release 1.1 is not signed off.
+* The sign-off lock check compares only the locked files under the name `csc_reduction-mask`; the configuration
+  includes the same locked limits file, which the lock does not tie to this name.
+* Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is a
+  property of the 1.0 crossing and is not covered by a test.
+
+## Status of release 1.0
 
 **Signed off.** `make signoff` of run D, with the flow of commit bd37585, ended on **SIGNOFF PASS csc_reduction: 29
 passed** (not applicable: frozen, rebuilt, levels, faults, record), and the project's own checks passed on the same
@@ -106,7 +149,10 @@ OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database (about 13 minutes) |
+| `make mask-source mask-synth` | the patched copy of the sources for release 1.1, with its cases, and its synthesis with the 1.0 script |
+| `make mask-eco mask-handoff` | the strip mask ECO on the 1.0 final database, then fill, GDS and the hand-off views, under `build/mask/` |
+| `make mask-signoff` | the ECO's sign-off run and the project's checks on its final database; `make signoff` runs it after those of 1.0 |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the flow through global placement with its checks, `signoff run --early` on the placed database, and the lock, design, bench and mutant checks and the four-state simulation of the release 1.1 copy |
 | `make place` | synthesis, floorplan, power grid and placement, a database in `build/<stage>/` after each stage |
 | `make scan clock route eco finish` | scan stitching and port buffers, the clk_core trunk and trees, routing with antenna repair, the timing ECO on extracted parasitics, fill and GDS |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF for each corner and the SDC of both modes |
