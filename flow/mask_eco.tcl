@@ -801,28 +801,6 @@ if {[file exists $lost_file]} {
   }
   close $handle
 }
-# Free the routed nets that run over new cells in li1 or met1
-# New cells stand where fill stood, under routes that the fill allowed. Left in place, those routes conflict with the
-# new cells' pins, and the first edit of this ECO started detailed routing with 81,189 violations. Routed again
-# from the start, they go round the new cells.
-if {$pass eq "edit"} {
-  write_db $dir/placed.odb
-  exec openroad -python -no_init flow/mask_overlaps.py $dir/placed.odb $start_file $dir/overlapping_nets.txt \
-    >@ stdout 2>@ stderr
-  set handle [open $dir/overlapping_nets.txt]
-  set kept_rule 0
-  foreach name [split [string trim [read $handle]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $freed $name]} continue
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      incr kept_rule
-      continue
-    }
-    dict set freed $name 1
-  }
-  close $handle
-  progress "$kept_rule nets with a non-default rule over new cells keep their routes"
-}
 foreach name [dict keys $freed] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -837,6 +815,33 @@ progress "[dict size $freed] nets to route"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $dir/congestion_$pass.rpt
+# Free the routed nets that run over new cells in li1 or met1
+# New cells stand where fill stood, under routes that the fill allowed. Left in place, those routes conflict with the
+# new cells' pins, and the first edit of this ECO started detailed routing with 81,189 violations. Routed again
+# from the start, they go round the new cells. They are freed after the global route and keep its guides: freed
+# before it, they were routed again by the incremental global route as well, which ran for over an hour.
+if {$pass eq "edit"} {
+  write_db $dir/placed.odb
+  exec openroad -python -no_init flow/mask_overlaps.py $dir/placed.odb $start_file $dir/overlapping_nets.txt \
+    >@ stdout 2>@ stderr
+  set handle [open $dir/overlapping_nets.txt]
+  set kept_rule 0
+  set over 0
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $freed $name] || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr kept_rule
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set freed $name 1
+    incr over
+  }
+  close $handle
+  progress "$over routed nets over new cells freed, $kept_rule with a non-default rule keep their routes"
+}
+
 set route_options [list -output_drc $dir/drc_$pass.rpt -drc_report_iter_step 5 -verbose 1]
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_options} message]
