@@ -121,25 +121,43 @@ $(MASK)/cones.tcl: $(MASK)/cones.sha
 	scripts/eco_cones $(BUILD)/synth/$(DESIGN).v $(MASK)/synth/$(DESIGN).v --existing $(BUILD)/final/$(DESIGN).v \
 	  $(MASK_CONES_ARGS) --out $@
 
-# Functional edit of the 1.0 final database
-# A second attempt frees the nets of pins whose access points the first one lost (DRT-1231), as in the 1.0 ECO.
+# Functional edit of the 1.0 final database, to its placed and globally routed database
 MASK_ENV := BUILD_DIR=$(MASK) START_DB=$(BUILD)/final/$(DESIGN).odb START_SPEF_DIR=$(HANDOFF) \
   CONES=$(MASK)/cones.tcl
 
-$(MASK)/route/inputs.sha: FORCE | $(MASK)/cones.tcl handoff
+$(MASK)/route/edit.sha: FORCE | $(MASK)/cones.tcl handoff
 	@$(STAMP) $@ $(MASK)/cones.tcl $(BUILD)/final/$(DESIGN).odb \
 	  $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) flow/mask_eco.tcl flow/lib.tcl \
 	  flow/settings.tcl flow/kit.tcl constraints/func.sdc
 
+$(MASK)/route/placed.odb: $(MASK)/route/edit.sha
+	$(MASK_ENV) PASS=edit $(OPENROAD) flow/mask_eco.tcl 2>&1 | tee $(MASK)/route/edit.log
+
+# Detailed routing of the edit
+# Every net without a non-default rule is routed again on its guides (MASK_REROUTE=all): the incremental global route
+# takes the wires off thousands of unchanged nets, and the detailed route of those among fixed routes did not
+# converge (*Strip mask ECO*). A second attempt frees the nets of pins whose access points the first one lost
+# (DRT-1231), as in the 1.0 ECO.
+MASK_REROUTE ?= all
+$(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb $(MASK)/route/reroute.txt
+	@$(STAMP) $@ $(MASK)/route/placed.odb flow/mask_route.tcl flow/mask_overlaps.py flow/lib.tcl flow/settings.tcl \
+	  flow/kit.tcl $(MASK)/route/reroute.txt
+
+$(MASK)/route/reroute.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(MASK_REROUTE)" | cmp -s - $@ || echo "$(MASK_REROUTE)" > $@
+
 $(MASK)/route/$(DESIGN).odb: $(MASK)/route/inputs.sha
-	rm -f $(MASK)/route/lost_access_edit.txt
-	$(MASK_ENV) PASS=edit $(OPENROAD) flow/mask_eco.tcl 2>&1 | tee $(MASK)/route/edit.log || \
-	  $(MASK_ENV) PASS=edit $(OPENROAD) flow/mask_eco.tcl 2>&1 | tee $(MASK)/route/edit_again.log
+	rm -f $(MASK)/route/lost_access_route.txt
+	BUILD_DIR=$(MASK) MASK_REROUTE=$(MASK_REROUTE) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
+	  tee $(MASK)/route/route.log || \
+	  BUILD_DIR=$(MASK) MASK_REROUTE=$(MASK_REROUTE) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
+	  tee $(MASK)/route/route_again.log
 
 # Timing repair on the extracted parasitics, functional mode then shift mode
 $(MASK)/eco/inputs.sha: FORCE | $(MASK)/route/$(DESIGN).odb
-	@$(STAMP) $@ $(MASK)/route/$(DESIGN).odb flow/extract.tcl flow/mask_eco.tcl flow/lib.tcl flow/settings.tcl \
-	  flow/kit.tcl constraints/func.sdc constraints/shift.sdc
+	@$(STAMP) $@ $(MASK)/route/$(DESIGN).odb flow/extract.tcl flow/mask_eco.tcl flow/mask_route.tcl flow/lib.tcl \
+	  flow/settings.tcl flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
 $(MASK)/eco/$(DESIGN).odb: $(MASK)/eco/inputs.sha
 	rm -f $(MASK)/eco/lost_access_*.txt $(MASK)/eco/*.spef $(MASK)/eco/func.odb

@@ -702,6 +702,88 @@ if {$pass eq "edit"} {
   progress "$upsized new cells that drive three start pins or more given drive 4"
 }
 
+# Spread new logic out of crowded bins
+# Put between their connections, the new cells of the register file filled the bins round it to 85 to 100% of their
+# area, and both the incremental and the full detailed route then began with more than 85,000 violations, most of
+# them met1 and met2 shorts. A new cell other than a flop that would take its 50 um bin over 75% goes to the nearest
+# bin within 200 um that has room; flops stay by the leaves that the clock step gave them.
+if {$pass eq "edit"} {
+  set bin [expr {50 * $dbu}]
+  set fill_limit 0.75
+  set capacity {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= ([$box xMax] - 1) / $bin} {incr bx} {
+      set x0 [expr {max([$box xMin], $bx * $bin)}]
+      set x1 [expr {min([$box xMax], ($bx + 1) * $bin)}]
+      set by [expr {[$box yMin] / $bin}]
+      dict incr capacity "$bx $by" [expr {($x1 - $x0) * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  set new_names {}
+  foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+  }
+  set used {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $new_names [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    dict incr used "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  proc bin_room {key area} {
+    upvar capacity capacity used used fill_limit fill_limit
+    if {![dict exists $capacity $key]} {
+      return 0
+    }
+    set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+    return [expr {$taken + $area <= $fill_limit * [dict get $capacity $key]}]
+  }
+  set moved 0
+  set stayed 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_cells] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set home "[expr {$x / $bin}] [expr {$y / $bin}]"
+    if {[$master isSequential] || [bin_room $home $area]} {
+      dict incr used $home $area
+      continue
+    }
+    set best {}
+    set best_distance {}
+    lassign $home hx hy
+    for {set ring 1} {$ring <= 4} {incr ring} {
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $ring} continue
+          set key "[expr {$hx + $dx}] [expr {$hy + $dy}]"
+          if {![bin_room $key $area]} continue
+          lassign $key kx ky
+          set margin [expr {2 * $dbu}]
+          set nx [expr {min(max($x, $kx * $bin + $margin), ($kx + 1) * $bin - $margin - [$master getWidth])}]
+          set ny [expr {min(max($y, $ky * $bin + $margin), ($ky + 1) * $bin - $margin)}]
+          set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+          if {$best eq {} || $distance < $best_distance} {
+            set best [list $key $nx $ny]
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne {}} break
+    }
+    if {$best eq {}} {
+      dict incr used $home $area
+      incr stayed
+      continue
+    }
+    lassign $best key nx ny
+    $inst setLocation $nx $ny
+    dict incr used $key $area
+    incr moved
+  }
+  progress "$moved new cells moved out of bins over [expr {int($fill_limit * 100)}]%, $stayed found no room within 200 um"
+}
+
 # Lock every start cell, so that only new cells move in the legalizations
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -783,24 +865,6 @@ dict for {name pins} [net_pins] {
   }
 }
 
-# Free the nets of pins that lost their access points in the last attempt
-# A new cell beside a routed one can take the access point of a pin whose net is not rerouted, and the detailed router
-# then stops with DRT-1231. The pass notes those pins and stops; run again, it frees their nets too.
-set lost_file $dir/lost_access_$pass.txt
-if {[file exists $lost_file]} {
-  set handle [open $lost_file]
-  foreach pin [split [string trim [read $handle]] \n] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set freed [[$iterm getNet] getName] 1
-      }
-    }
-  }
-  close $handle
-}
 foreach name [dict keys $freed] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -815,103 +879,15 @@ progress "[dict size $freed] nets to route"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $dir/congestion_$pass.rpt
-# Free the routed nets that run over new cells in li1 or met1
-# New cells stand where fill stood, under routes that the fill allowed. Left in place, those routes conflict with the
-# new cells' pins, and the first edit of this ECO started detailed routing with 81,189 violations. Routed again
-# from the start, they go round the new cells. They are freed after the global route and keep its guides: freed
-# before it, they were routed again by the incremental global route as well, which ran for over an hour.
+
+# The edit pass ends at its placed database, which the route pass reads
+# Routing is a stage of its own, so that a new attempt at it starts from here rather than from the edit.
 if {$pass eq "edit"} {
   write_db $dir/placed.odb
-  exec openroad -python -no_init flow/mask_overlaps.py $dir/placed.odb $start_file $dir/overlapping_nets.txt \
-    >@ stdout 2>@ stderr
-  set handle [open $dir/overlapping_nets.txt]
-  set kept_rule 0
-  set over 0
-  foreach name [split [string trim [read $handle]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $freed $name] || [$net getWire] eq "NULL"} continue
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      incr kept_rule
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    dict set freed $name 1
-    incr over
-  }
+  set handle [open $dir/freed_nets.txt w]
+  puts $handle [join [lsort [dict keys $freed]] \n]
   close $handle
-  progress "$over routed nets over new cells freed, $kept_rule with a non-default rule keep their routes"
+  progress "wrote $dir/placed.odb and the [dict size $freed] nets whose pins changed"
+  exit
 }
-
-set route_options [list -output_drc $dir/drc_$pass.rpt -drc_report_iter_step 5 -verbose 1]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_options} message]
-set log [utl::teeStringEnd]
-if {$failed} {
-  set lost [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
-  if {[llength $lost]} {
-    set handle [open $lost_file a]
-    puts $handle [join $lost \n]
-    close $handle
-    progress "[llength $lost] pins lost their access points, noted in $lost_file; run the pass again"
-  }
-  error $message
-}
-
-# Repair the antennas that the new routes break
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  progress "antenna repair, round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $dir/antennas_$pass.rpt
-
-# Check that the routes are clean and complete
-set handle [open $dir/drc_$pass.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-if {$violations} {
-  error "$violations detailed-routing violations left, listed in $dir/drc_$pass.rpt"
-}
-progress "no detailed-routing violation left"
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
-}
-progress "every net with two pins or more has a wire"
-
-# Delete the cells that the edit took off their nets, and the nets left without pins
-if {$pass eq "edit"} {
-  foreach name $removed {
-    odb::dbInst_destroy [$block findInst $name]
-  }
-  set empty 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      incr empty
-    }
-  }
-  progress "[llength $removed] removed cells and $empty empty nets deleted"
-}
-
-# Count what changed and write the pass
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
-    incr added
-  }
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-progress "[dict size $freed] nets routed in this pass, $added cells added since the start database"
-global_connect
-write_db $target_db
-progress "wrote $target_db"
+source flow/mask_route.tcl

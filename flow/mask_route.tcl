@@ -1,0 +1,192 @@
+# Detailed routing of the strip mask ECO
+# Run alone (PASS=route) it routes the edit pass's placed database; the functional and shift passes of
+# flow/mask_eco.tcl source it after their incremental global route.
+
+if {![info exists block]} {
+  set stage mask_eco
+  source flow/lib.tcl
+  set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $thread_count}]
+  set pass route
+  set stage "mask_eco $pass"
+  set dir [stage_dir route]
+  set target_db $dir/$design.odb
+  set start_file $dir/start_cells.txt
+  progress "reading $dir/placed.odb"
+  read_db $dir/placed.odb
+  set block [ord::get_db_block]
+  proc read_names {path} {
+    set handle [open $path]
+    set names [split [string trim [read $handle]] \n]
+    close $handle
+    return $names
+  }
+  set start_cells {}
+  foreach name [read_names $start_file] {
+    dict set start_cells $name 1
+  }
+  set removed [read_names $dir/removed_cells.txt]
+  set freed {}
+  foreach name [read_names $dir/freed_nets.txt] {
+    dict set freed $name 1
+  }
+  progress "[dict size $start_cells] start cells, [llength $removed] removed, [dict size $freed] nets whose pins changed"
+
+  # Count the nets that the incremental global route left without their wires
+  # It takes the detailed routes off nets whose global routes it changes, though their pins are as they were.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && ![dict exists $freed [$net getName]]} {
+      dict set freed [$net getName] 1
+      incr unwired
+    }
+  }
+  progress "$unwired nets whose pins did not change lost their routes in the incremental global route"
+}
+
+# Free the nets of pins that lost their access points in the last attempt
+# A new cell beside a routed one can take the access point of a pin whose net is not rerouted, and the detailed router
+# then stops with DRT-1231. The pass notes those pins and stops; run again, it frees their nets too.
+set lost_file $dir/lost_access_$pass.txt
+if {[file exists $lost_file]} {
+  set handle [open $lost_file]
+  foreach pin [split [string trim [read $handle]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set freed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  close $handle
+}
+foreach name [dict keys $freed] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Free the routed nets that run over new cells in li1 or met1, or every net without a non-default rule
+# New cells stand where fill stood, under routes that the fill allowed. Left in place, those routes conflict with the
+# new cells' pins, and the first edit of this ECO started detailed routing with 81,189 violations; routed again, they
+# go round the new cells. They keep the guides of the last global route.
+# With MASK_REROUTE=all every net without a non-default rule is routed again on its guides, and the trunk nets keep
+# their routes. The incremental global route takes the wires off some 3,300 unchanged nets across the block, so that
+# the incremental detailed route of the changed nets among fixed routes began with 86,797 violations and took ten
+# minutes an iteration, where the full detailed route of 1.0 began with 45,891 and took five.
+if {$pass eq "route"} {
+  set reroute [expr {[info exists ::env(MASK_REROUTE)] ? $::env(MASK_REROUTE) : "over"}]
+  set kept_rule 0
+  set over 0
+  if {$reroute eq "all"} {
+    foreach net [$block getNets] {
+      if {[$net getWire] eq "NULL" || [dict exists $freed [$net getName]]} continue
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept_rule
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set freed [$net getName] 1
+      incr over
+    }
+    progress "$over more routed nets freed to be routed again, $kept_rule with a non-default rule keep their routes"
+  } elseif {$reroute eq "over"} {
+    exec openroad -python -no_init flow/mask_overlaps.py $dir/placed.odb $start_file $dir/overlapping_nets.txt \
+      >@ stdout 2>@ stderr
+    set handle [open $dir/overlapping_nets.txt]
+    foreach name [split [string trim [read $handle]] \n] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [dict exists $freed $name] || [$net getWire] eq "NULL"} continue
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept_rule
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set freed $name 1
+      incr over
+    }
+    close $handle
+    progress "$over routed nets over new cells freed, $kept_rule with a non-default rule keep their routes"
+  } else {
+    error "MASK_REROUTE is $reroute, not over or all"
+  }
+}
+
+set route_options [list -output_drc $dir/drc_$pass.rpt -drc_report_iter_step 5 -verbose 1]
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_options} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  set lost [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+  if {[llength $lost]} {
+    set handle [open $lost_file a]
+    puts $handle [join $lost \n]
+    close $handle
+    progress "[llength $lost] pins lost their access points, noted in $lost_file; run the pass again"
+  }
+  error $message
+}
+
+# Repair the antennas that the new routes break
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  progress "antenna repair, round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $dir/antennas_$pass.rpt
+
+# Check that the routes are clean and complete
+set handle [open $dir/drc_$pass.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+if {$violations} {
+  error "$violations detailed-routing violations left, listed in $dir/drc_$pass.rpt"
+}
+progress "no detailed-routing violation left"
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
+progress "every net with two pins or more has a wire"
+
+# Delete the cells that the edit took off their nets, and the nets left without pins
+if {$pass eq "route"} {
+  foreach name $removed {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  set empty 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr empty
+    }
+  }
+  progress "[llength $removed] removed cells and $empty empty nets deleted"
+}
+
+# Count what changed and write the pass
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr added
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+progress "[dict size $freed] nets routed in this pass, $added cells added since the start database"
+global_connect
+write_db $target_db
+progress "wrote $target_db"
+
