@@ -134,24 +134,17 @@ $(MASK)/route/placed.odb: $(MASK)/route/edit.sha
 	$(MASK_ENV) PASS=edit $(OPENROAD) flow/mask_eco.tcl 2>&1 | tee $(MASK)/route/edit.log
 
 # Detailed routing of the edit
-# Every net without a non-default rule is routed again on its guides (MASK_REROUTE=all): the incremental global route
-# takes the wires off thousands of unchanged nets, and the detailed route of those among fixed routes did not
-# converge (*Strip mask ECO*). A second attempt frees the nets of pins whose access points the first one lost
-# (DRT-1231), as in the 1.0 ECO.
-MASK_REROUTE ?= all
-$(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb $(MASK)/route/reroute.txt
-	@$(STAMP) $@ $(MASK)/route/placed.odb flow/mask_route.tcl flow/mask_overlaps.py flow/lib.tcl flow/settings.tcl \
-	  flow/kit.tcl $(MASK)/route/reroute.txt
-
-$(MASK)/route/reroute.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(MASK_REROUTE)" | cmp -s - $@ || echo "$(MASK_REROUTE)" > $@
+# Every net without a non-default rule is routed again on the edit's global routes, since an incremental route of the
+# changed nets among fixed routes did not converge (*Strip mask ECO*). A second attempt frees the nets of pins whose
+# access points the first one lost (DRT-1231), as in the 1.0 ECO.
+$(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb
+	@$(STAMP) $@ $(MASK)/route/placed.odb flow/mask_route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
 $(MASK)/route/$(DESIGN).odb: $(MASK)/route/inputs.sha
 	rm -f $(MASK)/route/lost_access_route.txt
-	BUILD_DIR=$(MASK) MASK_REROUTE=$(MASK_REROUTE) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
+	BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route.log || \
-	  BUILD_DIR=$(MASK) MASK_REROUTE=$(MASK_REROUTE) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
+	  BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route_again.log
 
 # Timing repair on the extracted parasitics, functional mode then shift mode

@@ -127,7 +127,11 @@ if {$pass ne "edit"} {
     exit
   }
 }
-global_route -start_incremental
+# The edit pass routes globally from the start once it is placed, so it needs no incremental state; a repair pass
+# routes only what it changed.
+if {$pass ne "edit"} {
+  global_route -start_incremental
+}
 
 if {$pass eq "edit"} {
   # Read the cones
@@ -248,9 +252,9 @@ if {$pass eq "edit"} {
 
   # Remove the start cells that drive nothing now
   # A cell goes once no pin reads its output, and the nets that fed it are looked at in turn. Antenna diodes do not
-  # count as readers and go with their net. The cells are only disconnected here and deleted once the routes are
-  # done, since the global router's incremental state still holds them: deleted at once, it stopped with a
-  # segmentation fault in GlobalRouter::updateDirtyRoutes.
+  # count as readers and go with their net. They are deleted at once, so that the new cells can take their places:
+  # left standing until after the routes, they held the register file's old read logic where the new one had to go.
+  # No incremental global route is open yet; inside one, deleting them crashed GlobalRouter::updateDirtyRoutes.
   set removed {}
   set queue [dict keys $left_nets]
   while {[llength $queue]} {
@@ -284,6 +288,9 @@ if {$pass eq "edit"} {
         $iterm disconnect
       }
     }
+  }
+  foreach name $removed {
+    odb::dbInst_destroy [$block findInst $name]
   }
   progress "[llength $removed] start cells removed"
   set handle [open $dir/removed_cells.txt w]
@@ -877,8 +884,17 @@ foreach name [dict keys $freed] {
 }
 progress "[dict size $freed] nets to route"
 
-# Route the changed nets
-global_route -end_incremental -congestion_report_file $dir/congestion_$pass.rpt
+# Route globally
+# The edit pass routes every net again with the layer reserves of the 1.0 route stage (flow/route.tcl); a repair
+# pass ends its incremental route.
+if {$pass eq "edit"} {
+  foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_$pass.rpt -verbose
+} else {
+  global_route -end_incremental -congestion_report_file $dir/congestion_$pass.rpt
+}
 
 # The edit pass ends at its placed database, which the route pass reads
 # Routing is a stage of its own, so that a new attempt at it starts from here rather than from the edit.

@@ -31,8 +31,7 @@ if {![info exists block]} {
   }
   progress "[dict size $start_cells] start cells, [llength $removed] removed, [dict size $freed] nets whose pins changed"
 
-  # Count the nets that the incremental global route left without their wires
-  # It takes the detailed routes off nets whose global routes it changes, though their pins are as they were.
+  # Count the nets without a wire whose pins did not change
   set unwired 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -42,7 +41,7 @@ if {![info exists block]} {
       incr unwired
     }
   }
-  progress "$unwired nets whose pins did not change lost their routes in the incremental global route"
+  progress "$unwired nets whose pins did not change have no wire"
 }
 
 # Free the nets of pins that lost their access points in the last attempt
@@ -70,50 +69,25 @@ foreach name [dict keys $freed] {
   }
 }
 
-# Free the routed nets that run over new cells in li1 or met1, or every net without a non-default rule
-# New cells stand where fill stood, under routes that the fill allowed. Left in place, those routes conflict with the
-# new cells' pins, and the first edit of this ECO started detailed routing with 81,189 violations; routed again, they
-# go round the new cells. They keep the guides of the last global route.
-# With MASK_REROUTE=all every net without a non-default rule is routed again on its guides, and the trunk nets keep
-# their routes. The incremental global route takes the wires off some 3,300 unchanged nets across the block, so that
-# the incremental detailed route of the changed nets among fixed routes began with 86,797 violations and took ten
-# minutes an iteration, where the full detailed route of 1.0 began with 45,891 and took five.
+# Free every net without a non-default rule, which is routed again on its new guides
+# The trunk nets keep their routes and their rule. The first trials routed only the changed nets and those over new
+# cells, inside an incremental global route: that route took the wires off 3,276 nets whose pins had not changed, and
+# the detailed route of some 6,300 nets among fixed routes began with 86,797 violations and still held 67,345 in its
+# third iteration, at ten to sixteen minutes an iteration (*Strip mask ECO*).
 if {$pass eq "route"} {
-  set reroute [expr {[info exists ::env(MASK_REROUTE)] ? $::env(MASK_REROUTE) : "over"}]
   set kept_rule 0
   set over 0
-  if {$reroute eq "all"} {
-    foreach net [$block getNets] {
-      if {[$net getWire] eq "NULL" || [dict exists $freed [$net getName]]} continue
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        incr kept_rule
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      dict set freed [$net getName] 1
-      incr over
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [dict exists $freed [$net getName]]} continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      incr kept_rule
+      continue
     }
-    progress "$over more routed nets freed to be routed again, $kept_rule with a non-default rule keep their routes"
-  } elseif {$reroute eq "over"} {
-    exec openroad -python -no_init flow/mask_overlaps.py $dir/placed.odb $start_file $dir/overlapping_nets.txt \
-      >@ stdout 2>@ stderr
-    set handle [open $dir/overlapping_nets.txt]
-    foreach name [split [string trim [read $handle]] \n] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [dict exists $freed $name] || [$net getWire] eq "NULL"} continue
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        incr kept_rule
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      dict set freed $name 1
-      incr over
-    }
-    close $handle
-    progress "$over routed nets over new cells freed, $kept_rule with a non-default rule keep their routes"
-  } else {
-    error "MASK_REROUTE is $reroute, not over or all"
+    odb::dbWire_destroy [$net getWire]
+    incr over
   }
+  progress "$over routed nets whose pins did not change freed to be routed again,\
+    $kept_rule with a non-default rule keep their routes"
 }
 
 set route_options [list -output_drc $dir/drc_$pass.rpt -drc_report_iter_step 5 -verbose 1]
@@ -163,7 +137,10 @@ progress "every net with two pins or more has a wire"
 # Delete the cells that the edit took off their nets, and the nets left without pins
 if {$pass eq "route"} {
   foreach name $removed {
-    odb::dbInst_destroy [$block findInst $name]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      odb::dbInst_destroy $inst
+    }
   }
   set empty 0
   foreach net [$block getNets] {
