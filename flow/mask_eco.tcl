@@ -887,7 +887,18 @@ progress "[dict size $freed] nets to route"
 # Route globally
 # The edit pass routes every net again with the layer reserves of the 1.0 route stage (flow/route.tcl); a repair
 # pass ends its incremental route.
+# Its global router counts the routed wires as blockages: with the 1.0 wires in place it found 22% less met1 than
+# the 1.0 route stage did and overflowed, so the wires of every net without a non-default rule go first, and the
+# route pass routes them all again.
 if {$pass eq "edit"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  progress "wires taken off $unrouted more nets, whose pins did not change; the trunk nets keep theirs"
   foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
