@@ -902,7 +902,9 @@ if {$pass eq "edit"} {
   foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_$pass.rpt -verbose
+  # It left an overflow of 68 (of 2,757,517 resources) after 50 extra iterations, which goes to the detailed router,
+  # as the 1.0 route stage's antenna rounds do.
+  global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_$pass.rpt -verbose -allow_congestion
 } else {
   global_route -end_incremental -congestion_report_file $dir/congestion_$pass.rpt
 }
