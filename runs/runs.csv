@@ -51,3 +51,11 @@ mask edit trial 2 (RSZ-3006 buffer before held start cells),mask_eco,24,42710,,,
 mask edit trial 3 (STA-0565 set_dont_use after the edits),mask_eco,24,42710,,,,,,,strip_mask_eco.rst
 mask edit trial 4 (segmentation fault in the incremental global route after cells were deleted at once),mask_eco,24,42659,,0.377,0,0.098,,,strip_mask_eco.rst
 mask edit trial 5 (detailed route from 81189 violations; stopped in its second pass at 78185),mask_eco,24,42659,,0.377,0,0.098,,81189,strip_mask_eco.rst
+mask edit trial 6 (routed nets over new cells freed before the incremental global route; that route ran for over 70 minutes; ended with the session),mask_eco,24,42659,,0.133,0,0.109,,,strip_mask_eco.rst
+mask edit trial 7 (the same nets freed after the incremental global route; ended by a machine restart in global route),mask_eco,24,42659,,0.133,0,0.109,,,strip_mask_eco.rst
+mask edit trial 8 (clean 1.0 rebuild; incremental detailed route from 86797 violations; 69521 after its second iteration; stopped),mask_eco,24,42659,,0.133,0,0.109,,86797,strip_mask_eco.rst
+mask edit trial 9 (every net routed again in detail on trial 8's guides; 115823 violations after the first iteration; stopped),mask_eco,24,42659,,0.133,0,0.109,,115823,strip_mask_eco.rst
+mask edit trial 10 (new logic spread out of bins over 75%; stopped in its incremental global route),mask_eco,24,42659,,0.133,0,0.109,,,strip_mask_eco.rst
+mask edit trial 11 (removed cells deleted at once; full global route with the 1.0 wires in place saw 22% less met1; stopped),mask_eco,24,42659,,0.133,0,0.109,,,strip_mask_eco.rst
+mask edit trial 12 (every wire but the trunks' taken off first; global route overflow 68 after 50 extra iterations; GRT-0116),mask_eco,24,42659,,0.133,0,0.109,68,,strip_mask_eco.rst
+mask edit trial 13 (removed cells deleted at once; every wire but the trunks' taken off; global overflow 68; detailed route 53327 to 2368 violations in 11 iterations at the die centre; ended with the session),mask_eco,24,42659,,0.133,0,0.109,68,2368,strip_mask_eco.rst

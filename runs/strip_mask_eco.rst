@@ -53,7 +53,52 @@ Trial  What stopped it                                                     Fix
 5      detailed routing began with 81,189 violations (the full route of    routed nets with li1 or met1 shapes over new
        1.0 began with 45,891) and held 78,185 well into its second pass    cells are freed and routed again; new pins
                                                                            join tree nets of 16 pins or fewer
+6      with those nets freed before it, the incremental global route ran   the nets are freed after it, keeping their
+       for over 70 minutes, and the session ended in it                    guides
+7      ended by a machine restart during its incremental global route      run again on a clean rebuild of 1.0 (trial 8)
+8      the incremental detailed route began with 86,797 violations         see *Routing the edit*
+       (47,776 met1 and 21,925 met2 shorts), 69,521 after its second
+       iteration and 67,345 at 80% of its third, at 10 to 16 minutes an
+       iteration; stopped
+9      every net routed again in detail on trial 8's guides: 115,823       the guides, not the fixed routes, are at fault
+       violations after the first iteration (the 1.0 route: 45,891) and
+       94,012 at 80% of the second; stopped
+10     new logic cells spread out of bins over 75% (113 cells moved);      superseded by trial 11 before its route ended
+       stopped in its incremental global route
+11     the 647 removed cells deleted at once and the block routed          the wires go before the global route
+       globally afresh: with the 1.0 wires in place the global router
+       found 910,395 met1 resources where the 1.0 route stage found
+       1,165,974, and overflowed; stopped
+12     with every wire but the trunks' taken off, the resources matched    the global route leaves its last overflow to
+       1.0's, and the global route ended with an overflow of 68 after 50   the detailed router (``-allow_congestion``)
+       extra iterations (``GRT-0116``)
 =====  ==================================================================  ==============================================
+
+Routing the edit
+----------------
+
+Trial 8 ran on a clean rebuild of 1.0 in an empty build folder (``make finish handoff`` at commit 7c1e7ee, whose 1.0
+flow is that of 6e3a72f). Its sign-off run gave SIGNOFF PASS csc_reduction with 29 checks and ``runs/signoff.csv``
+unchanged, and ``make check-backend four-state four-state-bad`` passed with run D's figures (clk_core 3.238 / 0.573
+ns, gated share 89.0%, utilization 45.3%, scan shift 8 of 8 chains, each check failing on its spoiled input). Its placed database showed why the
+incremental routes did not converge:
+
+* The incremental global route had taken the wires off 3,276 nets whose pins had not changed (``u_controller``'s
+  ``_00008_`` among them, far from any new cell), besides the 2,732 changed nets, so that the detailed router routed
+  some 6,300 nets among fixed routes across the whole block.
+* The new cells stood in the register file's bins at the centre of the die, where every read bus and many of the
+  block's long nets cross, which they filled to 85 to 100% of their area. The removed 1.0 read logic (647 cells) was
+  only disconnected there, to be deleted after the routes, so the new read logic went round it.
+* The changed nets alone have 463,375 um of half-perimeter wire length: the register read buses (``pedestal``,
+  ``threshold``, ``slope``) reach the new read logic from across the die, and the 144 ``strip_mask`` bits run from the
+  register file to the six layers.
+
+So the edit now deletes the removed cells at once, before any global route is open; spreads new logic cells other
+than flops out of 50 um bins over 75% of their row area to the nearest bin within 200 um that has room; takes the
+wires off every net without a non-default rule; and routes the block globally afresh with the layer reserves of the
+1.0 route stage. The route pass (``flow/mask_route.tcl``, a stage of its own on ``route/placed.odb``) then routes every
+net but the trunks' in detail on those guides. The ECO so routes all signal nets again; it still moves no start cell,
+and the trunk nets keep their routes and their rule.
 
 In trial 5 each new cell stood where fill had stood, under routes that the fill allowed, and the router met every such
 route as a violation. A sampled mask flop also went to one leaf with 23 others: its connections pulled it between
@@ -84,3 +129,35 @@ are deleted after the routes, and the fill is put back by the finish stage, so t
 yet and the removed cells' inputs are undriven. The first frozen run also showed that the exception patterns take
 ``*`` alone as a wildcard: ``u_registers.data?2??$_DFFE_PP_`` matched none of the four new data flops, which are now
 listed as ``u_registers.data*20*$_DFFE_PP_`` and so on.
+
+Trial 13
+--------
+
+Trial 13 is ``make mask-signoff THREADS=8`` at commit 5be9955 on that rebuild. The edit moved 104 new cells out of
+crowded bins, and clk_core's worst setup slack at placement was +0.133 ns with no hold violation. Its global route,
+with the 1.0 route stage's resources (met1 1,163,425, against 1,165,974 in 1.0), ended with an overflow of 68 and
+5,268,881 um of global wire, against 4,530,595 um in the 1.0 route stage; the overflow lies at the centre of the die
+(1,240 to 1,370 um by 1,060 to 1,170 um), where new read logic, the ``strip_mask`` nets and the block's long nets
+cross. The detailed route of every net but the five trunk nets gave these violation counts after each iteration:
+
+==========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+Iteration   0       1       2       3      4      5      6      7      8      9      10
+==========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+Trial 13    53,327  26,514  21,418  9,297  6,034  4,818  4,105  3,639  3,023  2,811  2,368
+1.0 route   45,891  24,611  22,826  4,346  820    278    132    54     32     16     2
+==========  ======  ======  ======  =====  =====  =====  =====  =====  =====  =====  =====
+
+Each iteration took about six minutes. After iteration 5, at least 4,606 of the 4,818 violations (3,385 shorts, 1,423
+metal spacing in all) lay in the 100 um squares between 1,100 and 1,400 um in x and 900 and 1,300 um in y: the same
+centre. The run was still routing, its count falling by 10 to 20% an iteration, when the session had to land, so it
+ended with the session: no ECO database was routed clean, and none of the ECO's sign-off checks has run on a layout.
+
+What the next attempt should change, judged from these figures and not yet tried:
+
+* The centre needs less demand, not only less cell area: the register file's new read logic and the 144
+  ``strip_mask`` flops sit where the long nets cross. A lower bin limit for the spreading (the edit uses 75%), flops
+  spread as well within their leaves' reach, or a keep-out of new cells from the overflowed squares, each judged at
+  the global route by its overflow and its wire length before any detailed route.
+* The ECO's cones rebuild the register file's whole read path (647 removed cells, 1,437 new), since the answer
+  multiplexer's cone takes every register's output. A cone cut at the multiplexer's last stage would leave the 1.0
+  read logic and its routes in place and add only the mask registers' branch.

@@ -14,12 +14,13 @@ mask register for each layer, made as a functional ECO on the signed-off 1.0 dat
 | Release | Commit | Flow commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| 1.1 | not released | see below | strip mask ECO (*Strip mask ECO*) | not signed off: the ECO stage has not yet reached its routed database |
+| 1.1 | not released | see below | strip mask ECO, trials 1 to 13 (*Strip mask ECO*) | not signed off: no trial of the ECO stage has reached a clean routed database |
 
-Release 1.0 stands. Its clean rebuild from commit 6e3a72f, with an empty build folder and 8 threads, ended on SIGNOFF
-PASS csc_reduction: 29 passed, with `runs/signoff.csv` unchanged, and every project check passed with the figures
-below (clk_core 3.238 / 0.573 ns, gated share 89.0%, scan shift 8 of 8 chains). The 1.0 RTL, testbench, model,
-scripts and sign-off configuration are as they were, so `make` still rebuilds that database.
+Release 1.0 stands. Its clean rebuild in this checkout at commit 7c1e7ee (whose 1.0 flow is that of 6e3a72f), with
+an empty build folder and 8 threads, ended on SIGNOFF PASS csc_reduction: 29 passed, with `runs/signoff.csv`
+unchanged, and every project check passed with run D's figures (clk_core 3.238 / 0.573 ns, gated share 89.0%,
+utilization 45.3%, scan shift 8 of 8 chains). The 1.0 RTL, testbench, model, scripts and sign-off configuration are
+as they were, so `make` still rebuilds that database. An earlier clean rebuild from commit 6e3a72f gave the same.
 
 ## Status of release 1.1
 
@@ -33,19 +34,28 @@ Closed:
   runs), the mutants check passes (30 of 30, and 15 of 20 in the control logic, the 1.0 survivors), and the
   four-state simulation passes. The mask is applied where the final charge is stored, since the finder's own paths
   have the least slack of the layer.
-* The ECO stage (`scripts/eco_cones`, `flow/mask_eco.tcl`, `flow/mask.mk`): the patched netlist's new registers (296
-  flops) and changed registers' cones are brought into the 1.0 final database with every start cell locked and
-  held, the new flops join leaves of their own clock (at most four a leaf) and the scan chains behind a flop of the
-  same leaf, and the changed nets are routed; two repair passes on extracted parasitics, fill and the hand-off views
-  follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml` has the same limits and a
-  `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's record.
+* The ECO stage's edit (`scripts/eco_cones`, `flow/mask_eco.tcl`, `flow/mask.mk`): the patched netlist's new
+  registers (296 flops) and changed registers' cones are brought into the 1.0 final database with every start cell
+  locked and held; the 647 start cells that drive nothing any more are deleted; the new flops join leaves of their own
+  clock (at most four a leaf) and the scan chains behind a flop of the same leaf; new logic is spread out of crowded
+  bins. At placement clk_core's worst setup slack is +0.133 ns with no hold violation (trial 13). Then the block is
+  routed globally afresh and every net but the five trunk nets is routed again in detail (`flow/mask_route.tcl`),
+  since the incremental routes of trials 5 to 10 did not converge; two repair passes on extracted parasitics, fill
+  and the hand-off views follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml`
+  has the same limits and a `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's
+  record.
 
 Open:
 
-* The ECO has not reached a routed database. Five trials of its edit pass on run D's database stopped or were
-  stopped, each for a cause that the next fixed (*Strip mask ECO*), and the sixth, with the routes over new cells
-  freed, was still in its incremental global route when this was written, as was the clean run of the same stage.
-  So none of the ECO's sign-off checks has run on a layout, and release 1.1 is not signed off.
+* **Release 1.1 is not signed off.** No trial of the ECO stage has reached a clean routed database, so none of the
+  ECO's sign-off checks or project checks has run on a layout. Trial 13 (commit 5be9955, on the clean 1.0 rebuild)
+  ended its global route with an overflow of 68 and 16% more wire than the 1.0 route stage, and its detailed route
+  went from 53,327 violations to 2,368 in eleven iterations of about six minutes, nearly all of them at the centre of
+  the die, where the new read logic, the `strip_mask` nets and the block's long nets cross; it was still routing when
+  the session ended. The run record *Strip mask ECO* gives every trial, its figures, and what the next attempt should
+  change (less demand at the centre, judged at the global route; a narrower cone for the register read path).
+* The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
+  route took the wires off 3,276 unchanged nets, and the incremental detailed route did not converge (trials 8 and 9).
 * The sign-off lock check compares only the locked files under the name `csc_reduction-mask`; the configuration
   includes the same locked limits file, which the lock does not tie to this name.
 * Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is a
