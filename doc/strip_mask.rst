@@ -53,12 +53,16 @@ sources. The ECO stage (``flow/mask_eco.tcl``) then works on the 1.0 final datab
 #. Compare it with the 1.0 netlist module by module. A module is unchanged when every cell keeps its name and master
    and the nets of the two netlists map one to one. The cluster finder is unchanged, while the linker and packer are
    mapped afresh by ABC with other cells of the same function, so their cells are not reused by name.
-#. Bring the cones into the database: those of the new registers, of the registers whose function the patch changes
-   (bits 23:0 of the register file's answer data and its bad-address flag), and of ``kept_charge``. Each cone ends at
-   existing register outputs, at start nets of the same structure, at the 1.0 adder outputs (``accumulated``, which
-   the patch keeps as a named net) and at ports. The charge registers' data pins move to ``kept_charge``. Each new
-   register becomes the scan twin of its mapped flop, as in the 1.0 flow. Start cells that no longer drive anything
-   are removed.
+#. Bring the cones into the database: those of the new registers, of ``kept_charge``, and of the kept nets through
+   which the patched register file answers a ``STRIP_MASK`` read (``strip_mask_read``, the addressed layer's mask,
+   ``strip_mask_answer``, a mask read in the answer state, and ``strip_mask_known``, any mask access in that state).
+   Each cone ends at existing register outputs, at start nets of the same structure, at the 1.0 adder outputs
+   (``accumulated``, which the patch keeps as a named net) and at ports. The charge registers' data pins move to
+   ``kept_charge``. Bits 23:0 of the answer data keep their 1.0 input behind a new two-input multiplexer that takes
+   ``strip_mask_read`` where ``strip_mask_answer`` is 1, and the bad-address flag keeps its 1.0 input behind a gate
+   that clears it where ``strip_mask_known`` is 1, so the 1.0 read multiplexer and its places stay (trial 13 had
+   rebuilt it: 647 start cells removed, 1,176 cells brought in). Each new register becomes the scan twin of its
+   mapped flop, as in the 1.0 flow. Start cells that no longer drive anything are removed.
 #. Place the new cells near their connections and legalize them with every start cell locked, so that no start cell
    moves.
 #. Connect each new flop to a leaf net of its own tree, behind its regional gate where the 1.0 plan puts the unit:
@@ -67,8 +71,9 @@ sources. The ECO stage (``flow/mask_eco.tcl``) then works on the 1.0 final datab
 #. Stitch each new flop into the chain that passes its nearest flop on the same clock tree, between two flops of that
    tree, so that no lockup latch is needed.
 #. Repair slew, setup and hold with every start cell and every net into a start cell held, so that repair only
-   buffers and sizes new logic. Route the changed nets, and the routed nets whose li1 or met1 shapes lie over a new
-   cell, which stood on fill before (the trunk nets keep their rule and their wires), and repair antennas.
+   buffers and sizes new logic. Route every net but the trunk nets again, globally and in detail (the trunk nets
+   keep their rule and their wires), since the incremental routes of the changed nets did not converge (*Strip mask
+   ECO*, trials 5 to 10), and repair antennas.
 #. Repair timing again in functional and then shift mode on parasitics extracted from the routed result, fill, and
    write the GDS and the hand-off views with the 1.0 scripts.
 

@@ -75,7 +75,7 @@ diff -ruN base/rtl/register_file.sv src/rtl/register_file.sv
    input  logic [LAYERS-1:0] layer_enable,
    output logic [LAYERS-1:0] pedestal_pending,
    output logic [LAYERS-1:0] pedestal_write,
-@@ -51,16 +52,20 @@
+@@ -51,16 +52,23 @@
    logic pedestal_hit;
    logic pedestal_busy;
    logic threshold_hit;
@@ -85,6 +85,9 @@ diff -ruN base/rtl/register_file.sv src/rtl/register_file.sv
    logic [LAYER_FIELD_BITS-1:0] threshold_layer;
 +  logic [LAYER_FIELD_BITS-1:0] strip_mask_layer;
    logic [31:0] read_value;
++  (* keep *) logic [STRIPS-1:0] strip_mask_read;
++  (* keep *) logic strip_mask_known;
++  (* keep *) logic strip_mask_answer;
  
    assign pedestal_layer = LAYER_FIELD_BITS'(address[9:6] - 4'd4);
    assign threshold_layer = address[LAYER_FIELD_BITS-1:0];
@@ -96,16 +99,40 @@ diff -ruN base/rtl/register_file.sv src/rtl/register_file.sv
    assign pedestal_read_strip = address[STRIP_BITS-1:0];
    assign pedestal_busy = |pedestal_pending || |pedestal_write;
  
-@@ -71,6 +76,8 @@
+@@ -71,6 +79,8 @@
        read_value = 32'(pedestal_read_data[pedestal_layer]);
      end else if (threshold_hit) begin
        read_value = 32'(threshold[threshold_layer]);
 +    end else if (strip_mask_hit) begin
-+      read_value = 32'(strip_mask[strip_mask_layer]);
++      read_value = 32'(strip_mask_read);
      end else begin
        case (address)
          REG_ID: read_value = ID_VALUE;
-@@ -143,6 +150,7 @@
+@@ -93,6 +103,12 @@
+ 
+   access_t access;
+ 
++  // A STRIP_MASK read is answered apart from the 1.0 read logic, through the kept nets declared above, so that the
++  // ECO of release 1.1 adds it beside that logic and leaves the 1.0 read multiplexer in place
++  assign strip_mask_read = strip_mask[strip_mask_layer];
++  assign strip_mask_known = access != IDLE && access != SETTLE && strip_mask_hit;
++  assign strip_mask_answer = strip_mask_known && !write;
++
+   // Serve one request at a time
+   always_ff @(posedge clk_core or negedge rst_core_register_n) begin
+     if (!rst_core_register_n) begin
+@@ -115,8 +131,8 @@
+           if (!(write && pedestal_hit && pedestal_busy)) begin
+             access <= IDLE;
+             answer <= request_seen;
+-            answer_data <= write ? '0 : read_value;
+-            answer_bad_address <= !known;
++            answer_data <= strip_mask_answer ? 32'(strip_mask_read) : write ? '0 : read_value;
++            answer_bad_address <= !known && !strip_mask_known;
+           end
+         end
+       endcase
+@@ -143,6 +159,7 @@
        window <= WINDOW_RESET;
        min_layers <= MIN_LAYERS_RESET;
        threshold <= {LAYERS{THRESHOLD_RESET}};
@@ -113,7 +140,7 @@ diff -ruN base/rtl/register_file.sv src/rtl/register_file.sv
        dropped_clear <= 1'b0;
      end else begin
        dropped_clear <= write_now && address == REG_DROPPED;
-@@ -150,6 +158,9 @@
+@@ -150,6 +167,9 @@
          if (threshold_hit) begin
            threshold[threshold_layer] <= data[THRESHOLD_BITS-1:0];
          end

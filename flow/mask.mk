@@ -110,8 +110,11 @@ mask-four-state: $(MASK_SOURCE)/design.json
 # Cones of the patched netlist
 # The new registers are found by name. The registers whose function the patch changes, the kept net in front of the
 # charge registers, and the adder output that the patch leaves as it was, are named here.
-MASK_CONES_ARGS := $(foreach bit,$(shell seq 0 23),--changed 'u_registers.answer_data[$(bit)]$$*') \
-  --changed 'u_registers.answer_bad_address$$*' --splice 'u_layer[*].u_region.u_accumulator.kept_charge[*]' \
+# The answer registers keep the 1.0 read logic: a STRIP_MASK read reaches them through a new multiplexer or clear gate
+# on the kept nets of the patched register file, so that the 1.0 read multiplexer and its places stay.
+MASK_CONES_ARGS := $(foreach bit,$(shell seq 0 23),\
+  --mux 'u_registers.answer_data[$(bit)]$$*=u_registers.strip_mask_answer:u_registers.strip_mask_read[$(bit)]') \
+  --clear 'u_registers.answer_bad_address$$*=u_registers.strip_mask_known' --splice 'u_layer[*].u_region.u_accumulator.kept_charge[*]' \
   --same 'u_layer[*].u_region.u_accumulator.accumulated[*]'
 
 $(MASK)/cones.sha: FORCE | $(MASK)/synth/$(DESIGN).v $(BUILD)/final/$(DESIGN).odb

@@ -182,6 +182,19 @@ if {$pass eq "edit"} {
         }
         return [$iterm getNet]
       }
+      d: {
+        # The net on an input pin of a start cell, read before the changed registers are reconnected
+        set slash [string last / $name]
+        set inst [$block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} {
+          error "no start cell [string range $name 0 [expr {$slash - 1}]]"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        if {$net eq "NULL"} {
+          error "start pin $name has no net"
+        }
+        return $net
+      }
       p: {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} {
