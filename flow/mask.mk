@@ -139,12 +139,13 @@ $(MASK)/route/placed.odb: $(MASK)/route/edit.sha
 # Detailed routing of the edit
 # Every net without a non-default rule is routed again on the edit's global routes, since an incremental route of the
 # changed nets among fixed routes did not converge (*Strip mask ECO*). A second attempt frees the nets of pins whose
-# access points the first one lost (DRT-1231), as in the 1.0 ECO.
+# access points the first one lost (DRT-1231), as in the 1.0 ECO, or, where the first one routed every net but left
+# violations, starts from its database and routes only the nets of those violations again.
 $(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb
 	@$(STAMP) $@ $(MASK)/route/placed.odb flow/mask_route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
 $(MASK)/route/$(DESIGN).odb: $(MASK)/route/inputs.sha
-	rm -f $(MASK)/route/lost_access_route.txt
+	rm -f $(MASK)/route/lost_access_route.txt $(MASK)/route/unclean_route.odb
 	BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route.log || \
 	  BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \

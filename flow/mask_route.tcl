@@ -11,8 +11,13 @@ if {![info exists block]} {
   set dir [stage_dir route]
   set target_db $dir/$design.odb
   set start_file $dir/start_cells.txt
-  progress "reading $dir/placed.odb"
-  read_db $dir/placed.odb
+  # A first attempt that routed every net but left detailed-routing violations wrote its database as unclean_route.odb:
+  # the second attempt starts from it and routes only the nets of those violations again, rather than the whole block.
+  set unclean_start $dir/unclean_$pass.odb
+  set from_unclean [file exists $unclean_start]
+  set start_db [expr {$from_unclean ? $unclean_start : "$dir/placed.odb"}]
+  progress "reading $start_db"
+  read_db $start_db
   set block [ord::get_db_block]
   proc read_names {path} {
     set handle [open $path]
@@ -42,6 +47,30 @@ if {![info exists block]} {
     }
   }
   progress "$unwired nets whose pins did not change have no wire"
+}
+if {![info exists from_unclean]} {
+  set from_unclean 0
+}
+
+# Free the nets of the violations that the last attempt left
+if {$from_unclean} {
+  set handle [open $dir/drc_$pass.rpt]
+  set report [read $handle]
+  close $handle
+  set violation_nets {}
+  set freed {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    dict set violation_nets $name 1
+    dict set freed $name 1
+  }
+  if {![dict size $violation_nets]} {
+    error "the last attempt's report $dir/drc_$pass.rpt names no signal net to route again"
+  }
+  progress "[dict size $violation_nets] nets of the last attempt's violations freed: [lrange [dict keys $violation_nets] 0 9]"
 }
 
 # Free the nets of pins that lost their access points in the last attempt
@@ -74,7 +103,7 @@ foreach name [dict keys $freed] {
 # cells, inside an incremental global route: that route took the wires off 3,276 nets whose pins had not changed, and
 # the detailed route of some 6,300 nets among fixed routes began with 86,797 violations and still held 67,345 in its
 # third iteration, at ten to sixteen minutes an iteration (*Strip mask ECO*).
-if {$pass eq "route"} {
+if {$pass eq "route" && !$from_unclean} {
   set kept_rule 0
   set over 0
   foreach net [$block getNets] {
@@ -118,7 +147,9 @@ set handle [open $dir/drc_$pass.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 if {$violations} {
-  error "$violations detailed-routing violations left, listed in $dir/drc_$pass.rpt"
+  write_db $dir/unclean_$pass.odb
+  error "$violations detailed-routing violations left, listed in $dir/drc_$pass.rpt; the routed database is\
+    $dir/unclean_$pass.odb, from which the route pass's second attempt routes their nets again"
 }
 progress "no detailed-routing violation left"
 set unrouted {}

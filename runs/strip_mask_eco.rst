@@ -72,6 +72,8 @@ Trial  What stopped it                                                     Fix
 12     with every wire but the trunks' taken off, the resources matched    the global route leaves its last overflow to
        1.0's, and the global route ended with an overflow of 68 after 50   the detailed router (``-allow_congestion``)
        extra iterations (``GRT-0116``)
+13     detailed route 53,327 to 2,368 violations in eleven iterations,     the 1.0 read multiplexer stays (trial 14)
+       nearly all at the die centre; ended with the session
 =====  ==================================================================  ==============================================
 
 Routing the edit
@@ -161,3 +163,60 @@ What the next attempt should change, judged from these figures and not yet tried
 * The ECO's cones rebuild the register file's whole read path (647 removed cells, 1,437 new), since the answer
   multiplexer's cone takes every register's output. A cone cut at the multiplexer's last stage would leave the 1.0
   read logic and its routes in place and add only the mask registers' branch.
+
+Trial 14: the 1.0 read multiplexer stays
+----------------------------------------
+
+Trial 14 is ``make mask-signoff THREADS=8`` at commit b4e529a, on a 1.0 database rebuilt from an empty build folder in
+this session (``make finish handoff THREADS=8``, the 1.0 flow of 6e3a72f unchanged).
+
+The answer registers' cones had rebuilt the register file's whole read path, since ``answer_data`` reads every
+register. The patched register file now answers a ``STRIP_MASK`` read through three kept nets (``strip_mask_read``,
+``strip_mask_answer``, ``strip_mask_known``), with the same function as before: the patched RTL's lock, design and
+bench checks pass (18 of 18 items), its mutants check passes, and its four-state simulation passes. ``eco_cones``
+then leaves each answer register's 1.0 input in place and puts a new ``mux2_1`` (bits 23:0) or ``and2b_1`` (the
+bad-address flag) in front of its data pin, whose other inputs are those kept nets (options ``--mux`` and
+``--clear``). The edit's tool lines::
+
+    mask_eco edit: 1208 cells, 25 changed register pins, 96 moved pins
+    mask_eco edit: 1008 cells created, 296 of them scan flops
+    mask_eco edit: 34 start cells removed
+    mask_eco edit: 296 new flops on 82 leaf nets
+    mask_eco edit: new flops stitched, chains now 1859, 1581, 1709, 1516, 1528, 1507, 1504, 1516 flops
+    mask_eco edit: 32 new cells moved out of bins over 75%, 0 found no room within 200 um
+    mask_eco edit: clk_core  setup WNS    0.133 ns at ss_100C_1v60
+    mask_eco edit: setup TNS 0.000 ns, worst hold slack 0.109 ns
+    mask_eco edit: 1840 nets to route
+
+The cones hold 887 logic cells against 1,176 in trial 13, and 34 start cells are removed against 647 (the
+accumulators' cells whose loads moved to ``kept_charge``). The sign-off command, run on the placed database with
+``--only equiv,crossings``, passed both: 6 of 6 equivalence items (every register's next state and every output
+proved equal to the patched RTL's netlist) and 9 of 9 crossing items.
+
+The global route, with the same layer reserves, needed no extra iteration past the 15th and ended with no overflow,
+in 1 minute 29 seconds (trial 13: overflow 68 after 50 extra iterations)::
+
+    Total          2757557        545065           19.77%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 4980295 um
+
+Its wire length is 4.98 Mum, against 5.27 Mum in trial 13 and 4.53 Mum in the 1.0 route stage. The detailed route of
+every net but the five trunk nets gave these counts after each iteration, and ended clean after 33 iterations in
+about 106 minutes::
+
+    51746 24720 20101 6157 2679 1660 1180 813 671 537 203 180 136 109 104 91 57 57 29 23 19 19 5 5 5 5 5 2 2 1 1 1 0
+
+After iteration 5 the 1,660 violations (777 met1 shorts, 492 met1 spacing) still lay at the die centre, 1,200 to
+1,400 um by 900 to 1,300 um; from iteration 22 on, five stood round (1,342, 1,040) um, between ``strip_mask[48]``,
+``strip_mask[50]`` and two start nets, and the stubborn-tile iterations cleared them.
+
+The result was lost. While the detailed route ran, ``flow/mask_route.tcl`` was edited to add the fallback below, and
+OpenROAD reads its script as it evaluates it, not whole at the start: once the router had finished, the pass stopped
+with ``[ERROR STA-0341] incomplete command at end of file`` before it checked the antennas or wrote the database. The
+stage's recipe then ran its second attempt, which routes the whole block again from ``placed.odb`` with the edited
+script; it was still in its detailed route when the session had to land, and ended with it. No script that a running
+stage reads is to be edited again while it runs.
+
+The fallback itself: a route pass that ends with violations now writes its database (``unclean_route.odb``) before it
+stops, and the stage's second attempt starts from there and routes only the violations' nets again, rather than the
+whole block, which takes 106 minutes. Trial 14 did not reach it, so that path has not run.
+

@@ -14,7 +14,7 @@ mask register for each layer, made as a functional ECO on the signed-off 1.0 dat
 | Release | Commit | Flow commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| 1.1 | not released | see below | strip mask ECO, trials 1 to 13 (*Strip mask ECO*) | not signed off: no trial of the ECO stage has reached a clean routed database |
+| 1.1 | not released | see below | strip mask ECO, trials 1 to 14 (*Strip mask ECO*) | not signed off: trial 14 routed clean, but its result was lost before it was written (see below); no ECO sign-off check has run on a layout |
 
 Release 1.0 stands. Its clean rebuild in this checkout at commit 7c1e7ee (whose 1.0 flow is that of 6e3a72f), with
 an empty build folder and 8 threads, ended on SIGNOFF PASS csc_reduction: 29 passed, with `runs/signoff.csv`
@@ -36,9 +36,11 @@ Closed:
   have the least slack of the layer.
 * The ECO stage's edit (`scripts/eco_cones`, `flow/mask_eco.tcl`, `flow/mask.mk`): the patched netlist's new
   registers (296 flops) and changed registers' cones are brought into the 1.0 final database with every start cell
-  locked and held; the 647 start cells that drive nothing any more are deleted; the new flops join leaves of their own
-  clock (at most four a leaf) and the scan chains behind a flop of the same leaf; new logic is spread out of crowded
-  bins. At placement clk_core's worst setup slack is +0.133 ns with no hold violation (trial 13). Then the block is
+  locked and held; the answer registers keep their 1.0 input and read the mask through a new multiplexer in front of
+  it, so that the 1.0 read multiplexer stays (887 logic cells in the cones, 34 start cells removed); the new flops
+  join leaves of their own clock (at most four a leaf) and the scan chains behind a flop of the same leaf; new logic is
+  spread out of crowded bins. At placement clk_core's worst setup slack is +0.133 ns with no hold violation, and the
+  sign-off command's equiv (6 of 6) and crossings (9 of 9) pass on the placed database (trial 14). Then the block is
   routed globally afresh and every net but the five trunk nets is routed again in detail (`flow/mask_route.tcl`),
   since the incremental routes of trials 5 to 10 did not converge; two repair passes on extracted parasitics, fill
   and the hand-off views follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml`
@@ -47,13 +49,16 @@ Closed:
 
 Open:
 
-* **Release 1.1 is not signed off.** No trial of the ECO stage has reached a clean routed database, so none of the
-  ECO's sign-off checks or project checks has run on a layout. Trial 13 (commit 5be9955, on the clean 1.0 rebuild)
-  ended its global route with an overflow of 68 and 16% more wire than the 1.0 route stage, and its detailed route
-  went from 53,327 violations to 2,368 in eleven iterations of about six minutes, nearly all of them at the centre of
-  the die, where the new read logic, the `strip_mask` nets and the block's long nets cross; it was still routing when
-  the session ended. The run record *Strip mask ECO* gives every trial, its figures, and what the next attempt should
-  change (less demand at the centre, judged at the global route; a narrower cone for the register read path).
+* **Release 1.1 is not signed off.** No ECO database has passed the route stage, so none of the ECO's sign-off checks
+  or project checks has run on a layout. Trial 14 (commit b4e529a, on a 1.0 database rebuilt from an empty build
+  folder in the same session) routed globally with no overflow (4.98 Mum of wire, 1.0: 4.53 Mum) and in detail to no
+  violation after 33 iterations (106 minutes on 8 threads), but its route pass stopped with `STA-0341 incomplete
+  command at end of file` before it wrote the database: `flow/mask_route.tcl` was edited while the pass was running,
+  and OpenROAD reads its script as it goes. The stage's second attempt started the whole route again and was still
+  running when this session had to land. The next step is to let `make mask-signoff` run through from that stage,
+  with no edit to any script that a running stage reads.
+* If a route pass ends with violations it now writes its database (`unclean_route.odb`), and the second attempt
+  routes only those violations' nets again (commit after b4e529a). That path has not run yet.
 * The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
   route took the wires off 3,276 unchanged nets, and the incremental detailed route did not converge (trials 8 and 9).
 * The sign-off lock check compares only the locked files under the name `csc_reduction-mask`; the configuration
