@@ -46,6 +46,9 @@ Closed:
   and the hand-off views follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml`
   has the same limits and a `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's
   record.
+* CI (`.ci/run` on a clean clone of e6cf9be, empty environment and HOME, 6 threads beside a running route): 8 passed,
+  0 failed, in 15.3 minutes; it runs the patched copy's lock, design, bench and mutant checks and its four-state
+  simulation.
 
 Open:
 
@@ -58,7 +61,7 @@ Open:
   running when this session had to land. The next step is to let `make mask-signoff` run through from that stage,
   with no edit to any script that a running stage reads.
 * If a route pass ends with violations it now writes its database (`unclean_route.odb`), and the second attempt
-  routes only those violations' nets again (commit after b4e529a). That path has not run yet.
+  routes only those violations' nets again (commit e6cf9be). That path has not run yet.
 * The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
   route took the wires off 3,276 unchanged nets, and the incremental detailed route did not converge (trials 8 and 9).
 * The sign-off lock check compares only the locked files under the name `csc_reduction-mask`; the configuration
