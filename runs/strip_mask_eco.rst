@@ -216,6 +216,14 @@ stage's recipe then ran its second attempt, which routes the whole block again f
 script; it was still in its detailed route when the session had to land, and ended with it. No script that a running
 stage reads is to be edited again while it runs.
 
+The second attempt repeated the first one's counts iteration by iteration and ended its detailed route clean again at
+about 21:58, after some 108 minutes. The pass then found 735 nets and 843 pins over the antenna rules, and in its
+first antenna repair round ``repair_antennas`` crashed (signal 11) in ``grt::RepairAntennas::setDiodeLoc``, inside
+``odb::dbInst::getBBox``, as it inserted a diode, so the routed database was not written this time either. The cause
+is not known. The edit deletes the 1.0 diodes of the nets that it removes (``ANTENNA_946`` among the 34 removed
+cells), and a new diode whose name clashes with a 1.0 diode would give a null instance there; that is a guess that no
+run has tested. The first attempt would have met the same crash, since it used the same script up to that point.
+
 The fallback itself: a route pass that ends with violations now writes its database (``unclean_route.odb``) before it
 stops, and the stage's second attempt starts from there and routes only the violations' nets again, rather than the
 whole block, which takes 106 minutes. Trial 14 did not reach it, so that path has not run.

@@ -57,9 +57,10 @@ Open:
   folder in the same session) routed globally with no overflow (4.98 Mum of wire, 1.0: 4.53 Mum) and in detail to no
   violation after 33 iterations (106 minutes on 8 threads), but its route pass stopped with `STA-0341 incomplete
   command at end of file` before it wrote the database: `flow/mask_route.tcl` was edited while the pass was running,
-  and OpenROAD reads its script as it goes. The stage's second attempt started the whole route again and was still
-  running when this session had to land. The next step is to let `make mask-signoff` run through from that stage,
-  with no edit to any script that a running stage reads.
+  and OpenROAD reads its script as it goes. The stage's second attempt routed the block again to no violation, with
+  the same counts, and then crashed (signal 11 in `repair_antennas`, in `RepairAntennas::setDiodeLoc` /
+  `dbInst::getBBox`) in its first antenna round (735 nets, 843 pins over the rules), so no routed ECO database was
+  written. The cause of the crash is not known (*Strip mask ECO*, trial 14); it is the next blocker of the ECO.
 * If a route pass ends with violations it now writes its database (`unclean_route.odb`), and the second attempt
   routes only those violations' nets again (commit e6cf9be). That path has not run yet.
 * The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
