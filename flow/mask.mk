@@ -144,16 +144,24 @@ $(MASK)/route/placed.odb: $(MASK)/route/edit.sha
 $(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb
 	@$(STAMP) $@ $(MASK)/route/placed.odb flow/mask_route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
-$(MASK)/route/$(DESIGN).odb: $(MASK)/route/inputs.sha
+$(MASK)/route/routed.odb: $(MASK)/route/inputs.sha
 	rm -f $(MASK)/route/lost_access_route.txt $(MASK)/route/unclean_route.odb
 	BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route.log || \
 	  BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route_again.log
 
+# Antenna repair of the routed edit, the removal of the cells that the edit took off their nets, and the checks that
+# every net is routed and clean
+$(MASK)/route/antennas.sha: FORCE | $(MASK)/route/routed.odb
+	@$(STAMP) $@ $(MASK)/route/routed.odb flow/mask_antennas.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
+
+$(MASK)/route/$(DESIGN).odb: $(MASK)/route/antennas.sha
+	BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_antennas.tcl 2>&1 | tee $(MASK)/route/antennas.log
+
 # Timing repair on the extracted parasitics, functional mode then shift mode
 $(MASK)/eco/inputs.sha: FORCE | $(MASK)/route/$(DESIGN).odb
-	@$(STAMP) $@ $(MASK)/route/$(DESIGN).odb flow/extract.tcl flow/mask_eco.tcl flow/mask_route.tcl flow/lib.tcl \
+	@$(STAMP) $@ $(MASK)/route/$(DESIGN).odb flow/extract.tcl flow/mask_eco.tcl flow/mask_route.tcl flow/mask_antennas.tcl flow/lib.tcl \
 	  flow/settings.tcl flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
 $(MASK)/eco/$(DESIGN).odb: $(MASK)/eco/inputs.sha

@@ -134,15 +134,9 @@ if {$failed} {
   error $message
 }
 
-# Repair the antennas that the new routes break
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  progress "antenna repair, round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
-  detailed_route {*}$route_options
-}
-check_antennas -report_file $dir/antennas_$pass.rpt
-
-# Check that the routes are clean and complete
+# Check that the routes are clean
+# A clean route pass writes its database before antenna repair, which is a stage of its own (flow/mask_antennas.tcl),
+# so that a change to or a failure in antenna repair does not cost the detailed route again.
 set handle [open $dir/drc_$pass.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
@@ -152,49 +146,9 @@ if {$violations} {
     $dir/unclean_$pass.odb, from which the route pass's second attempt routes their nets again"
 }
 progress "no detailed-routing violation left"
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
-}
-progress "every net with two pins or more has a wire"
-
-# Delete the cells that the edit took off their nets, and the nets left without pins
 if {$pass eq "route"} {
-  foreach name $removed {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  set empty 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      incr empty
-    }
-  }
-  progress "[llength $removed] removed cells and $empty empty nets deleted"
+  write_db $dir/routed.odb
+  progress "wrote $dir/routed.odb, [dict size $freed] nets routed in this pass"
+  exit
 }
-
-# Count what changed and write the pass
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
-    incr added
-  }
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-progress "[dict size $freed] nets routed in this pass, $added cells added since the start database"
-global_connect
-write_db $target_db
-progress "wrote $target_db"
-
+source flow/mask_antennas.tcl
