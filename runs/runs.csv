@@ -28,7 +28,7 @@ clock trial padding the other clocks on placement parasitics (clk_ring to 3.83 n
 eco 2 on the first pass's routed database (rule nets freed; routing check clean),eco,24,40941,,0.169,0,0.067,,0,closure.rst
 eco 3 (first build of the final run: clkbuf_1 repair buffers left 33 slew pins; pads unconnected to the grid),eco,24,41380,,0.029,0,-0.003,,0,closure.rst
 eco 4 (final: repair buffers of drive 4 or more; 7 slow nets split; 18 clock pads),eco,24,41380,,0.029,0,0.001,,0,closure.rst
-sign-off 2 (final run; 28 checks pass, goals fails on the die area),signoff,24,41372,703073,0.026,0,0.030,,0,closure.rst
+"sign-off 2 (final run; 28 checks pass, goals fails on the die area)",signoff,24,41372,703073,0.026,0,0.030,,0,closure.rst
 run B route (die set to 2740 x 2280 um; global route then detailed route),route,24,41380,,-0.100,-0.117,0.108,0,0,closure.rst
 run B eco (clk_smp tree 1857 sinks from 2.517 to 3.757 ns extracted before padding),eco,24,41380,,0.009,0,0.068,,0,closure.rst
 run B trial: second clkbuf_16 on the input of the clk_smp net round the FIFO SRAMs (latest clk_smp flop 3.913 ns extracted),eco,24,41380,,,,,,0,closure.rst
@@ -59,4 +59,4 @@ mask edit trial 10 (new logic spread out of bins over 75%; stopped in its increm
 mask edit trial 11 (removed cells deleted at once; full global route with the 1.0 wires in place saw 22% less met1; stopped),mask_eco,24,42659,,0.133,0,0.109,,,strip_mask_eco.rst
 mask edit trial 12 (every wire but the trunks' taken off first; global route overflow 68 after 50 extra iterations; GRT-0116),mask_eco,24,42659,,0.133,0,0.109,68,,strip_mask_eco.rst
 mask edit trial 13 (removed cells deleted at once; every wire but the trunks' taken off; global overflow 68; detailed route 53327 to 2368 violations in 11 iterations at the die centre; ended with the session),mask_eco,24,42659,,0.133,0,0.109,68,2368,strip_mask_eco.rst
-mask edit trial 14 (1.0 read multiplexer kept; global overflow 0 and 4.98 Mum; detailed route 51746 to 0 violations in 33 iterations, twice; first result lost to an edit of the running route script, second to a repair_antennas crash),mask_eco,24,,,0.133,0,0.109,0,0,strip_mask_eco.rst
+"mask edit trial 14 (1.0 read multiplexer kept; global overflow 0 and 4.98 Mum; detailed route 51746 to 0 violations in 33 iterations, twice; first result lost to an edit of the running route script, second to a repair_antennas crash)",mask_eco,24,,,0.133,0,0.109,0,0,strip_mask_eco.rst

@@ -228,3 +228,22 @@ The fallback itself: a route pass that ends with violations now writes its datab
 stops, and the stage's second attempt starts from there and routes only the violations' nets again, rather than the
 whole block, which takes 106 minutes. Trial 14 did not reach it, so that path has not run.
 
+
+Trial 15: diode names and a separate antenna stage
+--------------------------------------------------
+
+The crash of trial 14 comes from how ``repair_antennas`` names its diodes. It looks for the first number ``n`` for
+which no ``ANTENNA_n`` cell exists, and from there counts up for every new diode without looking again. The 1.0 final
+database holds 4,930 diodes between ``ANTENNA_1`` and ``ANTENNA_5033``, with nine gaps, the first from 2 to 13 (the
+1.0 route stage's repair rounds delete some of their own diodes). The ECO's repair therefore began at ``ANTENNA_2``
+and met ``ANTENNA_14`` with its thirteenth diode. The new cell could not be made under a name that was taken, and the
+null cell that came back crashed ``setDiodeLoc``. This is read from the router's source and was not traced in a
+debugger.
+
+The antenna step now fills each free name below the highest diode number with an unplaced stand-in cell, runs
+``repair_antennas``, and deletes the stand-ins before the detailed route. On ``placed.odb``, after a global route in
+a session of its own, it inserted 1,720 diodes, all numbered above ``ANTENNA_5033``, with 103 stand-ins and no crash.
+
+Antenna repair is also a stage of its own now (``flow/mask_antennas.tcl``): a clean route pass writes
+``route/routed.odb`` and stops, and the antenna stage reads it. A change to antenna repair, or a failure in it, then
+costs minutes, not another detailed route of 106 minutes.
