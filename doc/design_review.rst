@@ -273,7 +273,10 @@ the gated share and the clk_core skew through the plan. The fixes are part of *P
      - The specification (*Resets*) and the plan now say that a write whose frame had arrived whole can still take
        effect although its answer is lost, and that a frame cut before its last byte is lost.
      - Bench ``test=reset_ring`` on the patched RTL runs a write cut after byte 5, which leaves the register as it
-       was. A write whose frame arrived whole before the reset is not run.
+       was. It also sends a whole ``STRIP_MASK[2]`` write and asserts ``rst_ring_n`` 0, 1, 2 and 3 clk_ring cycles
+       after the edge that took its last byte. No answer may leave, the other masks must keep their values, and the
+       register must read either its old or its new value. The old value was kept at delays 0 to 2 and the new one
+       taken at delay 3.
    * - E2
      - A 10 ns pulse on ``rst_core_n`` can fall between two clk_ring edges, so the ring side's crossing reset never
        sees it, while the register file's copy of the request toggle returns to 0. The last write is then carried

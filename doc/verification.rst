@@ -418,7 +418,9 @@ reset_core    masks set before a core reset do not act on the two events after i
               starts in the first clk_ring cycle after ``rst_core_n`` rises is answered, or refused and sent
               again, and reads back
 reset_ring    a mask write cut by ``rst_ring_n`` after byte 5 leaves the register as it was; a mask write in the
-              first clk_ring cycle after the release is answered with status 0xC0 and reads back
+              first clk_ring cycle after the release is answered with status 0xC0 and reads back; a whole
+              ``STRIP_MASK[2]`` write followed by ``rst_ring_n`` 0 to 3 clk_ring cycles after its last byte is
+              never answered and reads back as its old or its new value, and the other masks keep theirs
 ============  ==============================================================================================
 
 All twelve runs pass on the patched RTL in 6.5 s of simulation together, and the four-state simulation passes on

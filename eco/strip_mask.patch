@@ -843,7 +843,22 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
          ring_in_bytes[ring_in_total % RING_SLOTS][ring_in_position] = ring_in_data;
          ring_in_position++;
          if (ring_in_position == 8) begin
-@@ -1062,7 +1173,9 @@
+@@ -925,6 +1036,14 @@
+     end
+   end
+ 
++  // Bytes on ring_out, lost frames included
++  int ring_out_byte_count = 0;
++
++  always @(posedge ring_clock) begin
++    if (ring_out_frame === 1'b1)
++      ring_out_byte_count++;
++  end
++
+   // Ring master
+ 
+   task automatic ring_wait();
+@@ -1062,7 +1181,9 @@
        return REG_MIN_LAYERS;
      if (index < 9)
        return REG_THRESHOLD + 16'(index - 3);
@@ -854,7 +869,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
    endfunction
  
    // Batches of back-to-back accesses
-@@ -1183,6 +1296,24 @@
+@@ -1183,6 +1304,24 @@
      start_of_run();
    endtask
  
@@ -879,7 +894,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
    task automatic expect_status(input logic [31:0] value);
      reg_read(REG_STATUS, value, "STATUS");
    endtask
-@@ -1233,6 +1364,7 @@
+@@ -1233,6 +1372,7 @@
    task automatic run_reset_core();
      logic [7:0] status;
      logic [31:0] result;
@@ -887,7 +902,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
      ready_percent = 30;
      fork
        begin
-@@ -1287,9 +1419,63 @@
+@@ -1287,9 +1427,63 @@
      ready_percent = 100;
      reg_read(REG_SLOPE, SLOPE_RESET, "SLOPE");
      reg_read(REG_DROPPED, 32'h0, "DROPPED");
@@ -951,11 +966,12 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
    endtask
  
    task automatic pulse_link_reset(input int cycles, input int ready_after, input string why);
-@@ -1388,6 +1574,46 @@
+@@ -1388,6 +1582,134 @@
        end
      join
      final_checks(1'b1);
 +    mask_across_ring_reset();
++    mask_write_before_ring_reset();
 +  endtask
 +
 +  // Cut a strip mask write with rst_ring_n after its data bits 23:16, which must leave the register alone, then
@@ -995,10 +1011,97 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
 +      fail($sformatf("STRIP_MASK write after rst_ring_n answered with status %02h", reply_status(reply_slot(1))));
 +    values[4] = ~mask_pattern(4);
 +    check_masks(values, "after the second ring reset");
++  endtask
++
++  // Send a whole STRIP_MASK[2] write and assert rst_ring_n 0 to 3 clk_ring cycles after the edge that took its last
++  // byte, before its answer can leave. The register must then hold either its old or its new value, the other
++  // registers keep theirs, and no answer to the lost frame leaves the node.
++  localparam int LOST_WRITE_DELAYS = 4;
++  localparam int LOST_WRITE_WATCH = 32;
++
++  task automatic mask_write_before_ring_reset();
++    logic [31:0] values [LAYERS];
++    logic [31:0] old_value;
++    logic [31:0] new_value;
++    logic [7:0] status;
++    logic [31:0] result;
++    int bytes_before;
++    int kept_count;
++    int taken_count;
++    kept_count = 0;
++    taken_count = 0;
++    for (int l = 0; l < LAYERS; l++) begin
++      values[l] = mask_pattern(l);
++      reg_write(REG_STRIP_MASK + 16'(l), values[l], "STRIP_MASK");
++    end
++    check_masks(values, "before the lost writes");
++    old_value = values[2] & STRIP_MASK_FIELD;
++
++    for (int delay = 0; delay < LOST_WRITE_DELAYS; delay++) begin
++
++      // Restore the old value
++      reg_write(REG_STRIP_MASK + 16'd2, values[2], "STRIP_MASK");
++      reg_read(REG_STRIP_MASK + 16'd2, old_value, "STRIP_MASK");
++
++      // Send the whole write frame, then reset
++      new_value = (~mask_pattern(2) + 32'(delay)) & STRIP_MASK_FIELD;
++      set_frame(0, 8'd0, 8'h80, REG_STRIP_MASK + 16'd2, ~mask_pattern(2) + 32'(delay));
++      bytes_before = ring_out_byte_count;
++      ring_wait();
++      for (int b = 0; b < 8; b++) begin
++        ring_in_frame = 1'b1;
++        ring_in_data = ring_tx[0][b];
++        ring_wait();
++      end
++      ring_in_frame = 1'b0;
++      ring_in_data = 8'(noise());
++      repeat (delay) ring_wait();
++      #(6.0);
++      ring_reset_time = $realtime;
++      rst_ring_n = 1'b0;
++      $display("%0.3f us: rst_ring_n asserted at delay %0d after the last byte of a whole STRIP_MASK[2] write",
++               $realtime / 1000.0, delay);
++      repeat (5) ring_wait();
++
++      @(posedge ring_clock);
++      #(RING_DRIVE);
++      rst_ring_n = 1'b1;
++      ring_out_total = ring_in_total;
++
++      // Watch for an answer to the lost frame
++      repeat (LOST_WRITE_WATCH) ring_wait();
++      if (ring_out_byte_count != bytes_before)
++        fail($sformatf("%0d bytes left ring_out after a STRIP_MASK[2] write lost with rst_ring_n at delay %0d",
++                        ring_out_byte_count - bytes_before, delay));
++
++      // Read back the lost write's register and the others
++      ring_access(1'b0, REG_STRIP_MASK + 16'd2, 32'h0, status, result);
++      if (status != 8'h40) begin
++        fail($sformatf("read of STRIP_MASK[2] after the lost write answered with status %02h", status));
++      end else if (result == old_value) begin
++        kept_count++;
++        $display("%0.3f us: delay %0d, STRIP_MASK[2] kept its old value %08h", $realtime / 1000.0, delay, result);
++      end else if (result == new_value) begin
++        taken_count++;
++        $display("%0.3f us: delay %0d, STRIP_MASK[2] took the lost write's value %08h", $realtime / 1000.0, delay,
++                 result);
++      end else begin
++        fail($sformatf("STRIP_MASK[2] reads %08h after a write lost with rst_ring_n at delay %0d, expected %08h or %08h",
++                        result, delay, old_value, new_value));
++      end
++      for (int l = 0; l < LAYERS; l++)
++        if (l != 2)
++          reg_read(REG_STRIP_MASK + 16'(l), values[l] & STRIP_MASK_FIELD, "STRIP_MASK");
++    end
++
++    reg_write(REG_STRIP_MASK + 16'd2, values[2], "STRIP_MASK");
++    check_masks(values, "after the lost writes");
++    $display("%0.3f us: %0d lost STRIP_MASK[2] writes kept the old value, %0d took the new one", $realtime / 1000.0,
++             kept_count, taken_count);
    endtask
  
    task automatic run_lanes();
-@@ -1444,6 +1670,8 @@
+@@ -1444,6 +1766,8 @@
      logic [31:0] id;
      logic [15:0] last_pedestal;
      logic [7:0] status;
@@ -1007,7 +1110,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
      int first;
      ready_percent = 100;
      id = {24'hC5C000, 8'(STRIPS)};
-@@ -1459,6 +1687,7 @@
+@@ -1459,6 +1783,7 @@
      reg_read(REG_EVENTS, 32'h0, "EVENTS");
      for (int l = 0; l < LAYERS; l++) begin
        reg_read(REG_THRESHOLD + 16'(l), 32'(THRESHOLD_RESET), "THRESHOLD");
@@ -1015,7 +1118,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
        reg_read(REG_PEDESTAL + 16'(64 * l), 32'h0, "PEDESTAL");
        reg_read(REG_PEDESTAL + 16'(64 * l + STRIPS - 1), 32'h0, "PEDESTAL");
      end
-@@ -1477,6 +1706,20 @@
+@@ -1477,6 +1802,20 @@
        reg_write(REG_THRESHOLD + 16'(l), 32'hFFFF_0000 | 32'(l * 1000 + 7), "THRESHOLD");
        reg_read(REG_THRESHOLD + 16'(l), 32'h0000_7FFF & (32'hFFFF_0000 | 32'(l * 1000 + 7)), "THRESHOLD");
      end
@@ -1036,7 +1139,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
      reg_write(REG_PEDESTAL, 32'hFFFF_FFFF, "PEDESTAL");
      reg_read(REG_PEDESTAL, 32'h0000_0FFF, "PEDESTAL");
      reg_write(last_pedestal, 32'h0000_0ABC, "PEDESTAL");
-@@ -1502,8 +1745,15 @@
+@@ -1502,8 +1841,15 @@
      reg_bad(1'b1, REG_PEDESTAL + 16'(64 * 6));
      reg_bad(1'b0, 16'h1000);
      reg_bad(1'b1, 16'hFFFF);
@@ -1052,7 +1155,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
      $display("%0.3f us: unmapped addresses checked", $realtime / 1000.0);
  
      // Frames for other nodes
-@@ -1560,11 +1810,15 @@
+@@ -1560,11 +1906,15 @@
      reg_write(REG_SLOPE, SLOPE_RESET, "SLOPE");
      reg_write(REG_WINDOW, 32'(WINDOW_RESET), "WINDOW");
      reg_write(REG_MIN_LAYERS, 32'(MIN_LAYERS_RESET), "MIN_LAYERS");
@@ -1069,7 +1172,7 @@ diff -ruN base/tb/csc_reduction_tb.sv src/tb/csc_reduction_tb.sv
      reset_shadow();
      send_cases(0, 0);
      final_checks(1'b1);
-@@ -1580,6 +1834,10 @@
+@@ -1580,6 +1930,10 @@
      reg_bad(1'b0, 16'h1000);
      reg_read(last_pedestal, 32'h0000_0123, "PEDESTAL");
      reg_write(last_pedestal, 32'h0, "PEDESTAL");
