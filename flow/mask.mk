@@ -156,8 +156,13 @@ $(MASK)/route/routed.odb: $(MASK)/route/inputs.sha
 $(MASK)/route/antennas.sha: FORCE | $(MASK)/route/routed.odb
 	@$(STAMP) $@ $(MASK)/route/routed.odb flow/mask_antennas.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
+# A pin that loses its access point to a new diode stops an attempt, and the next one frees its net as well.
 $(MASK)/route/$(DESIGN).odb: $(MASK)/route/antennas.sha
-	BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_antennas.tcl 2>&1 | tee $(MASK)/route/antennas.log
+	rm -f $(MASK)/route/lost_access_antennas_route.txt
+	for attempt in 1 2 3; do \
+	  BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_antennas.tcl 2>&1 | \
+	    tee $(MASK)/route/antennas_$$attempt.log && exit 0; \
+	done; exit 1
 
 # Timing repair on the extracted parasitics, functional mode then shift mode
 $(MASK)/eco/inputs.sha: FORCE | $(MASK)/route/$(DESIGN).odb

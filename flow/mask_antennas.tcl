@@ -62,11 +62,51 @@ proc repair_antennas_above_start_diodes {block} {
   progress "$inserted diodes inserted, [llength $stand_ins] stand-in cells deleted"
 }
 
+# Route the repaired nets again
+# A new diode beside a routed cell can take the access point of a pin whose net keeps its route, and the detailed
+# router then stops with DRT-1231 (u_linker.segments[37], RESET_B, as in the 1.0 ECO). The stage notes those pins and
+# stops, and its next attempt frees their nets after the same repair.
+proc route_repaired_nets {block lost_file route_options} {
+  if {[file exists $lost_file]} {
+    set handle [open $lost_file]
+    set pins [split [string trim [read $handle]] \n]
+    close $handle
+    set nets {}
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set nets [$net getName] 1
+      }
+    }
+    progress "[dict size $nets] nets of pins that lost their access points in an earlier attempt freed"
+  }
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_options} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    set lost [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    if {[llength $lost]} {
+      set handle [open $lost_file a]
+      puts $handle [join $lost \n]
+      close $handle
+      progress "[llength $lost] pins lost their access points, noted in $lost_file; run the stage again"
+    }
+    error $message
+  }
+}
+
 # Repair the antennas that the new routes break
+set lost_file $dir/lost_access_antennas_$pass.txt
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   progress "antenna repair, round $round"
   repair_antennas_above_start_diodes $block
-  detailed_route {*}$route_options
+  route_repaired_nets $block $lost_file $route_options
 }
 check_antennas -report_file $dir/antennas_$pass.rpt
 
