@@ -136,37 +136,26 @@ $(MASK)/route/edit.sha: FORCE | $(MASK)/cones.tcl handoff
 $(MASK)/route/placed.odb: $(MASK)/route/edit.sha
 	$(MASK_ENV) PASS=edit $(OPENROAD) flow/mask_eco.tcl 2>&1 | tee $(MASK)/route/edit.log
 
-# Detailed routing of the edit
-# Every net without a non-default rule is routed again on the edit's global routes, since an incremental route of the
-# changed nets among fixed routes did not converge (*Strip mask ECO*). A second attempt frees the nets of pins whose
-# access points the first one lost (DRT-1231), as in the 1.0 ECO, or, where the first one routed every net but left
-# violations, starts from its database and routes only the nets of those violations again.
+# Routing of the edit
+# Every net without a non-default rule is routed again, globally with a first round of diodes and then in detail,
+# since an incremental route of the changed nets among fixed routes did not converge (*Strip mask ECO*). The antenna
+# repair after the detailed route runs in the same session, on the global routes in memory. A second attempt frees the
+# nets of pins whose access points the first one lost (DRT-1231), as in the 1.0 ECO, or, where the first one routed
+# every net but left violations, starts from its database and routes only the nets of those violations again.
 $(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb
 	@$(STAMP) $@ $(MASK)/route/placed.odb flow/mask_route.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
 
-$(MASK)/route/routed.odb: $(MASK)/route/inputs.sha
-	rm -f $(MASK)/route/lost_access_route.txt $(MASK)/route/unclean_route.odb
+$(MASK)/route/$(DESIGN).odb: $(MASK)/route/inputs.sha
+	rm -f $(MASK)/route/lost_access_route.txt $(MASK)/route/lost_access_antennas_route.txt \
+	  $(MASK)/route/unclean_route.odb
 	BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route.log || \
 	  BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_route.tcl 2>&1 | \
 	  tee $(MASK)/route/route_again.log
 
-# Antenna repair of the routed edit, the removal of the cells that the edit took off their nets, and the checks that
-# every net is routed and clean
-$(MASK)/route/antennas.sha: FORCE | $(MASK)/route/routed.odb
-	@$(STAMP) $@ $(MASK)/route/routed.odb flow/mask_antennas.tcl flow/lib.tcl flow/settings.tcl flow/kit.tcl
-
-# A pin that loses its access point to a new diode stops an attempt, and the next one frees its net as well.
-$(MASK)/route/$(DESIGN).odb: $(MASK)/route/antennas.sha
-	rm -f $(MASK)/route/lost_access_antennas_route.txt
-	for attempt in 1 2 3; do \
-	  BUILD_DIR=$(MASK) PASS=route $(OPENROAD) flow/mask_antennas.tcl 2>&1 | \
-	    tee $(MASK)/route/antennas_$$attempt.log && exit 0; \
-	done; exit 1
-
 # Timing repair on the extracted parasitics, functional mode then shift mode
 $(MASK)/eco/inputs.sha: FORCE | $(MASK)/route/$(DESIGN).odb
-	@$(STAMP) $@ $(MASK)/route/$(DESIGN).odb flow/extract.tcl flow/mask_eco.tcl flow/mask_route.tcl flow/mask_antennas.tcl flow/lib.tcl \
+	@$(STAMP) $@ $(MASK)/route/$(DESIGN).odb flow/extract.tcl flow/mask_eco.tcl flow/mask_route.tcl flow/lib.tcl \
 	  flow/settings.tcl flow/kit.tcl constraints/func.sdc constraints/shift.sdc
 
 $(MASK)/eco/$(DESIGN).odb: $(MASK)/eco/inputs.sha

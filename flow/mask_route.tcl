@@ -1,6 +1,83 @@
-# Detailed routing of the strip mask ECO
+# Detailed routing and antenna repair of the strip mask ECO
 # Run alone (PASS=route) it routes the edit pass's placed database; the functional and shift passes of
 # flow/mask_eco.tcl source it after their incremental global route.
+
+# Diode names
+# repair_antennas names its diodes ANTENNA_<n>: it starts at the lowest n that no cell has and then counts up without
+# looking again, so the first gap among the 1.0 diodes' names (ANTENNA_2 to ANTENNA_13) leads it to a name that a 1.0
+# diode holds, where the new cell cannot be made and the command stops on signal 11 (trial 14). Each gap below the
+# highest diode number is held by an unplaced stand-in cell during the repair, so that the new diodes are numbered
+# above every 1.0 diode, and the stand-ins are deleted before the cells are routed again.
+proc repair_antennas_above_start_diodes {block options} {
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] match number]} {
+      dict set numbers $number 1
+    }
+  }
+  set highest [tcl::mathfunc::max 0 {*}[dict keys $numbers]]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set stand_ins {}
+  for {set number 1} {$number < $highest} {incr number} {
+    if {![dict exists $numbers $number]} {
+      lappend stand_ins [odb::dbInst_create $block $master ANTENNA_$number]
+    }
+  }
+  progress "[llength $stand_ins] stand-in cells hold the free diode names below ANTENNA_$highest"
+  set before [llength [$block getInsts]]
+  repair_antennas sky130_fd_sc_hd__diode_2 {*}$options -allow_congestion
+  set inserted [expr {[llength [$block getInsts]] - $before}]
+  foreach inst $stand_ins {
+    odb::dbInst_destroy $inst
+  }
+  progress "$inserted diodes inserted, [llength $stand_ins] stand-in cells deleted"
+}
+
+# Route the repaired nets again
+# A new diode beside a routed cell can take the access point of a pin whose net keeps its route, and the detailed
+# router then stops with DRT-1231 (u_linker.segments[37], RESET_B, as in the 1.0 ECO). Their nets are freed and the
+# route is run again, up to three times, and the pins are noted for a later attempt of the pass.
+proc free_lost_pin_nets {block pins} {
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set nets [$net getName] 1
+    }
+  }
+  progress "[dict size $nets] nets of pins that lost their access points freed"
+}
+
+proc route_repaired_nets {block lost_file route_options} {
+  if {[file exists $lost_file]} {
+    set handle [open $lost_file]
+    free_lost_pin_nets $block [split [string trim [read $handle]] \n]
+    close $handle
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_options} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set lost [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    if {![llength $lost] || $attempt == 3} {
+      error $message
+    }
+    set handle [open $lost_file a]
+    puts $handle [join $lost \n]
+    close $handle
+    progress "[llength $lost] pins lost their access points ([join $lost {, }]), noted in $lost_file"
+    free_lost_pin_nets $block $lost
+  }
+}
 
 if {![info exists block]} {
   set stage mask_eco
@@ -47,6 +124,23 @@ if {![info exists block]} {
     }
   }
   progress "$unwired nets whose pins did not change have no wire"
+
+  # Route globally again in this session, and protect long nets with diodes before the detailed route
+  # The antenna repair after the detailed route needs the global routes that it followed in memory: repaired from a
+  # saved database, 1,515 new diodes left 12,363 violations after the first iteration (4,235 after the third, at
+  # 7 minutes an iteration), and one rip-up broke the clk_core trunk (DRT-0206), as the 1.0 route stage had found.
+  # The layer reserves and the diodes' first round are those of the 1.0 route stage.
+  if {!$from_unclean} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_$pass.rpt -allow_congestion
+    repair_antennas_above_start_diodes $block {-iterations 5 -ratio_margin 30}
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $dir/congestion_diodes_$pass.rpt -allow_congestion
+  }
 }
 if {![info exists from_unclean]} {
   set from_unclean 0
@@ -135,8 +229,7 @@ if {$failed} {
 }
 
 # Check that the routes are clean
-# A clean route pass writes its database before antenna repair, which is a stage of its own (flow/mask_antennas.tcl),
-# so that a change to or a failure in antenna repair does not cost the detailed route again.
+# A clean route pass keeps a copy of its database from before the antenna repair, for study.
 set handle [open $dir/drc_$pass.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
@@ -148,7 +241,71 @@ if {$violations} {
 progress "no detailed-routing violation left"
 if {$pass eq "route"} {
   write_db $dir/routed.odb
-  progress "wrote $dir/routed.odb, [dict size $freed] nets routed in this pass"
-  exit
+  progress "wrote $dir/routed.odb before the antenna repair, [dict size $freed] nets routed in this pass"
 }
-source flow/mask_antennas.tcl
+
+# Repair the antennas that the new routes break
+set lost_file $dir/lost_access_antennas_$pass.txt
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  progress "antenna repair, round $round"
+  repair_antennas_above_start_diodes $block {-ratio_margin 10}
+  route_repaired_nets $block $lost_file $route_options
+}
+check_antennas -report_file $dir/antennas_$pass.rpt
+
+# Check that the routes are clean and complete
+set handle [open $dir/drc_$pass.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+if {$violations} {
+  write_db $dir/antennas_unclean_$pass.odb
+  error "$violations detailed-routing violations left, listed in $dir/drc_$pass.rpt; the routed database is\
+    $dir/antennas_unclean_$pass.odb"
+}
+progress "no detailed-routing violation left"
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
+progress "every net with two pins or more has a wire"
+
+# Delete the cells that the edit took off their nets, and the nets left without pins
+if {$pass eq "route"} {
+  foreach name $removed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  set empty 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr empty
+    }
+  }
+  progress "[llength $removed] removed cells and $empty empty nets deleted"
+}
+
+# Count what changed and write the pass
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    incr added
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+progress "[dict size $freed] nets routed in this pass, $added cells added since the start database"
+global_connect
+write_db $target_db
+progress "wrote $target_db"
+
