@@ -244,6 +244,24 @@ The antenna step now fills each free name below the highest diode number with an
 ``repair_antennas``, and deletes the stand-ins before the detailed route. On ``placed.odb``, after a global route in
 a session of its own, it inserted 1,720 diodes, all numbered above ``ANTENNA_5033``, with 103 stand-ins and no crash.
 
-Antenna repair is also a stage of its own now (``flow/mask_antennas.tcl``): a clean route pass writes
-``route/routed.odb`` and stops, and the antenna stage reads it. A change to antenna repair, or a failure in it, then
-costs minutes, not another detailed route of 106 minutes.
+The route pass of trial 15 (commit 2b02762, the same ``placed.odb``) repeated trial 14's counts iteration by
+iteration and ended clean after 33 iterations in 110 minutes. At that commit antenna repair was a stage of its own
+that read the saved routed database (``routed.odb``), so that a failure there would not cost the detailed route
+again. It found the same 735 nets and 843 pins over the rules and inserted 1,515 diodes, all above ``ANTENNA_5033``,
+without a crash. Its detailed route then failed twice:
+
+* First attempt: ``[ERROR DRT-1231] Pin u_linker.segments\[37\]$_DFFE_PN0P_/RESET_B does not have access point``,
+  the pin that stops the 1.0 ECO's first attempt too.
+* Second attempt, with that pin's net freed: 12,363 violations after iteration 0, then 4,697, 4,235 and 3,202, at
+  about 7.5 minutes an iteration, and then ``Error: clk_core_trunk_0 4 pin not visited`` and ``[ERROR DRT-0206]
+  checkConnectivity error``: a rip-up in the third iteration broke the kept route of the clk_core trunk.
+
+The 1.0 route stage's notes give the cause: a repair in a session of its own, from a saved database, lost access
+points beside new diodes and left shorts that the router could not mend, so that stage repairs antennas in the
+session whose global routes the detailed routes followed. The third attempt was stopped, and the route pass now does
+the same (commit 722ab28): it routes globally again in its own session (1.5 minutes), inserts a first round of diodes
+on the global routes with the 1.0 route stage's settings (``-iterations 5 -ratio_margin 30``), legalizes them with the
+start cells locked, routes in detail, keeps a copy of that database (``routed.odb``), and repairs what is left in the
+same session. A pin that loses its access point in an antenna round has its net freed and the round's route run
+again, up to three times. Its first diode round inserted 3,146 diodes over five iterations (1,314 global-route
+violations before, none after).
