@@ -137,9 +137,9 @@ $(MASK)/route/placed.odb: $(MASK)/route/edit.sha
 	$(MASK_ENV) PASS=edit $(OPENROAD) flow/mask_eco.tcl 2>&1 | tee $(MASK)/route/edit.log
 
 # Routing of the edit
-# Every net without a non-default rule is routed again, globally with a first round of diodes and then in detail,
-# since an incremental route of the changed nets among fixed routes did not converge (*Strip mask ECO*). The antenna
-# repair after the detailed route runs in the same session, on the global routes in memory. A second attempt frees the
+# Every net without a non-default rule is routed again, globally and then in detail, since an incremental route of the
+# changed nets among fixed routes did not converge (*Strip mask ECO*). The antenna repair after the detailed route
+# runs in the same session, on the global routes in memory. A second attempt frees the
 # nets of pins whose access points the first one lost (DRT-1231), as in the 1.0 ECO, or, where the first one routed
 # every net but left violations, starts from its database and routes only the nets of those violations again.
 $(MASK)/route/inputs.sha: FORCE | $(MASK)/route/placed.odb
