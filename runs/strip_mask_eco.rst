@@ -265,3 +265,35 @@ start cells locked, routes in detail, keeps a copy of that database (``routed.od
 same session. A pin that loses its access point in an antenna round has its net freed and the round's route run
 again, up to three times. Its first diode round inserted 3,146 diodes over five iterations (1,314 global-route
 violations before, none after).
+
+Trial 16: a diode round before the detailed route
+-------------------------------------------------
+
+Trial 16 is ``make mask-signoff THREADS=8`` at commit 722ab28, from the same ``placed.odb``. Its route pass routed
+globally in its own session and inserted diodes on the global routes with the 1.0 route stage's settings
+(``-iterations 5 -ratio_margin 30``): 3,146 diodes and 126 jumpers over five rounds, from 1,314 global-route
+violations to none. The detailed route then began far worse than without them and fell slowly, at 10 to 15 minutes an
+iteration::
+
+    80951 52383 45412 29243 25081 24118
+
+After the fifth iteration 14,714 of the 15,545 violations (10,000 shorts, 5,486 metal spacing, 9,297 on met1) lay in
+the 200 um squares between 1,200 and 1,400 um in x and 800 and 1,200 um in y, the die centre that trial 13 had crowded
+too. The run was stopped after the sixth iteration, and the diode round was taken out of the route pass again
+(commit 04f76b3).
+
+Trial 17: antenna repair on the global routes in memory
+-------------------------------------------------------
+
+Trial 17 ran the route pass of commit 04f76b3 by hand beside trial 16, with the same code in a copy of the script
+(``BUILD_DIR`` in a folder of its own, ``placed.odb`` and the edit's lists linked from the build folder) and 7
+threads, since trial 16 held the other eight. It routed globally in its session (4,980,295 um, as the edit pass) and
+in detail to no violation after 25 iterations, in about 80 minutes::
+
+    50609 25314 20535 5888 2648 1809 1281 821 590 413 146 102 53 24 20 19 18 18 9 8 7 7 2 2 0
+
+It then found 737 nets and 868 pins over the antenna rules and inserted 1,485 diodes, all above ``ANTENNA_5033``. The
+detailed route that followed began as a whole new route does, not as the 1.0 route stage's repair rounds do (209
+diodes there, 3,868 violations after the first iteration, clean after nine)::
+
+    46466 29636 27131

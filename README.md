@@ -14,7 +14,7 @@ mask register for each layer, made as a functional ECO on the signed-off 1.0 dat
 | Release | Commit | Flow commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| 1.1 | not released | see below | strip mask ECO, trials 1 to 14 (*Strip mask ECO*) | not signed off: trial 14 routed clean, but its result was lost before it was written (see below); no ECO sign-off check has run on a layout |
+| 1.1 | not released | see below | strip mask ECO, trials 1 to 17 (*Strip mask ECO*) | not signed off: trials 14, 15 and 17 routed clean, but none has got through antenna repair yet (see below); no ECO sign-off check has run on a layout |
 
 Release 1.0 stands. Its clean rebuild in this checkout at commit 7c1e7ee (whose 1.0 flow is that of 6e3a72f), with
 an empty build folder and 8 threads, ended on SIGNOFF PASS csc_reduction: 29 passed, with `runs/signoff.csv`
@@ -46,23 +46,31 @@ Closed:
   and the hand-off views follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml`
   has the same limits and a `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's
   record.
-* CI (`.ci/run` on a clean clone of e6cf9be, empty environment and HOME, 6 threads beside a running route): 8 passed,
-  0 failed, in 15.3 minutes; it runs the patched copy's lock, design, bench and mutant checks and its four-state
+* CI (`.ci/run` on a clean clone of c998673, empty environment and HOME, 6 threads beside a running route): 8 passed,
+  0 failed, in 13.5 minutes; it runs the patched copy's lock, design, bench and mutant checks and its four-state
   simulation.
+* Review row E1 (a whole `STRIP_MASK` write lost to `rst_ring_n`): the bench's `reset_ring` run on the patched RTL now
+  sends a whole write and resets the ring 0 to 3 clk_ring cycles after its last byte; no answer leaves, and the
+  register holds its old value at delays 0 to 2 and the new one at 3, as the specification allows (commit c998673).
 
 Open:
 
-* **Release 1.1 is not signed off.** No ECO database has passed the route stage, so none of the ECO's sign-off checks
-  or project checks has run on a layout. Trial 14 (commit b4e529a, on a 1.0 database rebuilt from an empty build
-  folder in the same session) routed globally with no overflow (4.98 Mum of wire, 1.0: 4.53 Mum) and in detail to no
-  violation after 33 iterations (106 minutes on 8 threads), but its route pass stopped with `STA-0341 incomplete
-  command at end of file` before it wrote the database: `flow/mask_route.tcl` was edited while the pass was running,
-  and OpenROAD reads its script as it goes. The stage's second attempt routed the block again to no violation, with
-  the same counts, and then crashed (signal 11 in `repair_antennas`, in `RepairAntennas::setDiodeLoc` /
-  `dbInst::getBBox`) in its first antenna round (735 nets, 843 pins over the rules), so no routed ECO database was
-  written. The cause of the crash is not known (*Strip mask ECO*, trial 14); it is the next blocker of the ECO.
-* If a route pass ends with violations it now writes its database (`unclean_route.odb`), and the second attempt
-  routes only those violations' nets again (commit e6cf9be). That path has not run yet.
+* **Release 1.1 is not signed off.** No ECO database has passed the route stage with its antenna repair, so none of
+  the ECO's sign-off checks or project checks has run on a layout. Trial 14 (commit b4e529a) and trial 15 (commit
+  2b02762) each routed globally with no overflow and in detail to no violation after 33 iterations (about 110 minutes
+  on 8 threads). Trial 14's antenna repair crashed (signal 11 in `repair_antennas`): its diodes' names clashed with
+  the 1.0 diodes after the first gap in their numbers, which the route pass now fills with stand-in cells during the
+  repair. Trial 15 repaired the antennas in a stage of its own, from the saved routed database: 1,515 diodes went in
+  without the crash, but the reroute lost a pin's access point and then broke the clk_core trunk's kept route
+  (DRT-0206) after 3,202 violations were left from 12,363. Trial 16 inserted 3,146 diodes on the global routes
+  before the detailed route, as the 1.0 route stage does; they crowded the die centre, and the route still held
+  24,118 violations after six iterations, so it was stopped. Trial 17 (the route pass of commit 04f76b3, run by hand
+  at 7 threads) routes globally in its own session, routed in detail to no violation in 25 iterations (80 minutes),
+  and repairs antennas in the same session: 1,485 diodes, after which the detailed route started again from 46,466
+  violations, as a whole new route does (*Strip mask ECO*, trials 16 and 17). That run was still going when these
+  figures were written, at commit 04f76b3's record.
+* A route pass that ends with violations writes its database (`unclean_route.odb`), and the second attempt routes
+  only those violations' nets again (commit e6cf9be). That path has not run yet.
 * The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
   route took the wires off 3,276 unchanged nets, and the incremental detailed route did not converge (trials 8 and 9).
 * The sign-off lock check compares only the locked files under the name `csc_reduction-mask`; the configuration
