@@ -62,3 +62,4 @@ mask edit trial 13 (removed cells deleted at once; every wire but the trunks' ta
 "mask edit trial 14 (1.0 read multiplexer kept; global overflow 0 and 4.98 Mum; detailed route 51746 to 0 violations in 33 iterations, twice; first result lost to an edit of the running route script, second to a repair_antennas crash)",mask_eco,24,,,0.133,0,0.109,0,0,strip_mask_eco.rst
 "mask trial 15 (antenna repair as a stage of its own from the routed database: 1515 diodes without the crash, then DRT-1231 and, with that net freed, DRT-0206 on the clk_core trunk at 3202 violations)",mask_eco,24,,,,,,0,3202,strip_mask_eco.rst
 "mask trial 16 (3146 diodes on the global routes before the detailed route; 24118 violations after six iterations, stopped)",mask_eco,24,,,,,,0,24118,strip_mask_eco.rst
+"mask trial 17 (route pass of 04f76b3 by hand at 7 threads: clean after 25 iterations, then 1485 diodes and a whole new route, 27131 violations after two iterations, ended with the session)",mask_eco,24,,,,,,0,27131,strip_mask_eco.rst

@@ -297,3 +297,19 @@ detailed route that followed began as a whole new route does, not as the 1.0 rou
 diodes there, 3,868 violations after the first iteration, clean after nine)::
 
     46466 29636 27131
+
+The router's log shows why: after the repair it assigns tracks to every net again (257,831 vertical wires, as in the
+first route), and so does the 1.0 route stage in each of its repair rounds, which converged fast only because they
+had 209, 9 and 2 diodes to fit in. The third iteration of this round had not ended after some 20 minutes when the
+session had to land, so trial 17 ended with the session, and no ECO database has yet passed the route stage.
+
+A jumper-only round on the edit's global routes (``repair_antennas -jumper_only``, five iterations, in a session of
+its own) inserted no jumper and left all 1,314 violations, so jumpers alone do not spare the diodes.
+
+What the next attempt should change, judged from these figures and not yet tried: the ECO routes every signal net
+again, so the 4,930 diodes of 1.0, placed for the 1.0 routes, stay on their nets and hold their sites while a new
+round of some 3,000 diodes is fitted round them, most of it at the crowded die centre. Taking the 1.0 diodes out in
+the edit (listed under ``except`` as removed start cells, with that reason) and inserting the new routes' diodes on
+the global routes before the detailed route, as the 1.0 route stage does, would bring the count back to what the 1.0
+route converged with (4,808 diodes on the global routes, then 220 after the detailed route). Judge it at the global
+route by the diode count and the centre's overflow before any detailed route.

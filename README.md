@@ -67,8 +67,9 @@ Open:
   24,118 violations after six iterations, so it was stopped. Trial 17 (the route pass of commit 04f76b3, run by hand
   at 7 threads) routes globally in its own session, routed in detail to no violation in 25 iterations (80 minutes),
   and repairs antennas in the same session: 1,485 diodes, after which the detailed route started again from 46,466
-  violations, as a whole new route does (*Strip mask ECO*, trials 16 and 17). That run was still going when these
-  figures were written, at commit 04f76b3's record.
+  violations, as a whole new route does, and had reached 27,131 after its second iteration when the session had to
+  land (*Strip mask ECO*, trials 16 and 17). The record names the next attempt: take out the 1.0 diodes, which the
+  rerouted nets no longer need where they stand, and insert the new routes' diodes on the global routes.
 * A route pass that ends with violations writes its database (`unclean_route.odb`), and the second attempt routes
   only those violations' nets again (commit e6cf9be). That path has not run yet.
 * The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
