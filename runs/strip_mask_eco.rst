@@ -313,3 +313,8 @@ the edit (listed under ``except`` as removed start cells, with that reason) and 
 the global routes before the detailed route, as the 1.0 route stage does, would bring the count back to what the 1.0
 route converged with (4,808 diodes on the global routes, then 220 after the detailed route). Judge it at the global
 route by the diode count and the centre's overflow before any detailed route.
+
+A first look at that, on ``placed.odb`` in a session of its own with the route pass's layer reserves: with the 4,930
+diodes of 1.0 taken out, the global route found 1,641 violations and five rounds inserted 5,514 diodes and 141
+jumpers, leaving 9 violations, and the global route after their legalization had no overflow. That is 584 diodes more
+than the edit starts with, against 3,146 more in trial 16. No detailed route has run on it.
