@@ -217,11 +217,10 @@ mask-signoff: mask-handoff mask-source mask-removed-list
 	exit $$status
 
 # Exceptions of the frozen check
-# The fill, which the ECO takes out and the finish stage puts back, the new flops as clock-tree sinks, the diodes of
-# 1.0, which the route pass replaces with its own for the new routes, and the start cells that the ECO stage records
-# as removed. The list is committed, so that the frozen check names each exception,
+# The fill, which the ECO takes out and the finish stage puts back, the new flops as clock-tree sinks, and the start
+# cells that the ECO stage records as removed. The list is committed, so that the frozen check names each exception,
 # and written anew from the stage's record before each sign-off run.
-MASK_EXCEPT := FILLER_* ANTENNA_* u_registers.strip_mask* u_layer*.u_region.u_accumulator.layer_mask* \
+MASK_EXCEPT := FILLER_* u_registers.strip_mask* u_layer*.u_region.u_accumulator.layer_mask* \
   $(foreach bit,20 21 22 23,u_registers.data*$(bit)*$$_DFFE_PP_ u_ring.request_data*$(bit)*$$_DFFE_PP_)
 
 mask-removed-list: $(MASK)/route/$(DESIGN).odb

@@ -125,34 +125,18 @@ if {![info exists block]} {
   }
   progress "$unwired nets whose pins did not change have no wire"
 
-  # Route globally again in this session, with new diodes in place of those of 1.0
+  # Route globally again in this session
   # The antenna repair after the detailed route needs the global routes that it followed in memory: repaired from a
   # saved database, 1,515 new diodes left 12,363 violations after the first iteration (4,235 after the third, at
   # 7 minutes an iteration), and one rip-up broke the clk_core trunk (DRT-0206), as the 1.0 route stage had found.
-  # Every signal net is routed anew, so the 4,930 diodes of 1.0 no longer stand where their nets need them. Kept, they
-  # held their sites while 3,146 more crowded the die centre (trial 16); taken out, the global route's rounds insert
-  # 5,514 in their place. The rounds' settings are those of the 1.0 route stage.
+  # No diodes go in before the detailed route: the 1.0 route stage's first round (3,146 diodes) crowded the die
+  # centre, where 15,545 of the violations still stood after the fifth iteration against 1,809 without them.
   if {!$from_unclean} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     foreach {layer adjustment} {met1 0.3 met2 0.2 met3 0.1 met4 0.1} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
-    set start_diodes {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [dict exists $start_cells [$inst getName]]} {
-        lappend start_diodes [$inst getName]
-        odb::dbInst_destroy $inst
-      }
-    }
-    set handle [open $dir/removed_diodes.txt w]
-    puts $handle [join $start_diodes \n]
-    close $handle
-    progress "[llength $start_diodes] diodes of 1.0 removed, listed in $dir/removed_diodes.txt"
     global_route -congestion_iterations 50 -congestion_report_file $dir/congestion_$pass.rpt -allow_congestion
-    repair_antennas_above_start_diodes $block {-iterations 5 -ratio_margin 30}
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $dir/congestion_diodes_$pass.rpt -allow_congestion
   }
 }
 if {![info exists from_unclean]} {

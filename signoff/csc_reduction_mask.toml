@@ -21,14 +21,13 @@ gds = "$build/mask/final/csc_reduction.gds"
 
 # Start database, the 1.0 final one
 # The fill is taken out before the new cells are placed and put back by the finish stage. The new flops join the
-# clock trees as sinks. The route pass routes every signal net anew and replaces the diodes of 1.0 with its own. The
-# start cells that the ECO removes, because they drive nothing once the changed registers
+# clock trees as sinks. The start cells that the ECO removes, because they drive nothing once the changed registers
 # take their new cones, are listed by name. The exceptions stand in the included file, which make mask-removed-list
 # writes from the ECO stage's record.
 [frozen]
 start = "$build/final/csc_reduction.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "fill that the ECO takes out and the finish stage puts back, the ECO's new flops as clock-tree sinks, the diodes of 1.0, which the route pass replaces with diodes for its new routes of every signal net, and the start cells that the ECO removes because they no longer drive anything"
+reason = "fill that the ECO takes out and the finish stage puts back, the ECO's new flops as clock-tree sinks, and the start cells that the ECO removes because they no longer drive anything"
 
 # ECO figures
 [[goal]]
