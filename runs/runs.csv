@@ -63,3 +63,4 @@ mask edit trial 13 (removed cells deleted at once; every wire but the trunks' ta
 "mask trial 15 (antenna repair as a stage of its own from the routed database: 1515 diodes without the crash, then DRT-1231 and, with that net freed, DRT-0206 on the clk_core trunk at 3202 violations)",mask_eco,24,,,,,,0,3202,strip_mask_eco.rst
 "mask trial 16 (3146 diodes on the global routes before the detailed route; 24118 violations after six iterations, stopped)",mask_eco,24,,,,,,0,24118,strip_mask_eco.rst
 "mask trial 17 (route pass of 04f76b3 by hand at 7 threads: clean after 25 iterations, then 1485 diodes and a whole new route, 27131 violations after two iterations, ended with the session)",mask_eco,24,,,,,,0,27131,strip_mask_eco.rst
+"mask trial 18 (4930 diodes of 1.0 out and 5514 in on the global routes; 92370 then 65851 violations, stopped and reverted)",mask_eco,24,,,,,,0,65851,strip_mask_eco.rst

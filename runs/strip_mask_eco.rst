@@ -318,3 +318,23 @@ A first look at that, on ``placed.odb`` in a session of its own with the route p
 diodes of 1.0 taken out, the global route found 1,641 violations and five rounds inserted 5,514 diodes and 141
 jumpers, leaving 9 violations, and the global route after their legalization had no overflow. That is 584 diodes more
 than the edit starts with, against 3,146 more in trial 16. No detailed route has run on it.
+
+Trial 18: new diodes in place of those of 1.0
+---------------------------------------------
+
+Trial 18 is the route pass of commit 0143ab6 (``make build/mask/route/csc_reduction.odb THREADS=8``), which took the
+4,930 diodes of 1.0 out and inserted 5,514 on the global routes, as judged above. The detailed route began worse than
+trial 16's and fell no faster::
+
+    trial 16 (3,146 diodes added):       80951 52383
+    trial 18 (4,930 out, 5,514 in):      92370 65851
+    trial 17 (no diodes before routing): 50609 25314
+
+Removing the 1.0 diodes also took the wires off two of the five trunk nets (the log counts three nets with a
+non-default rule that keep their routes), since three trunk nets carry 1.0 diodes. The run was stopped after its
+second iteration and the change reverted (commit ef3eb89), so the route pass is trial 17's again. Diodes that go in
+before the detailed route cost it more than it can spare at the die centre, whichever way they are counted. The next
+attempt has to start from trial 17 and either give its antenna round the time of a second whole route (about 80 to
+100 minutes, so about four and a half hours for the whole ECO in one session) or reduce what that round has to fit:
+for example, by leaving out of the post-route repair the nets whose violation ratio is under the margin, or by
+routing the long new nets of the register file on met3 and met4.

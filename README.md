@@ -14,7 +14,7 @@ mask register for each layer, made as a functional ECO on the signed-off 1.0 dat
 | Release | Commit | Flow commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| 1.1 | not released | see below | strip mask ECO, trials 1 to 17 (*Strip mask ECO*) | not signed off: trials 14, 15 and 17 routed clean, but none has got through antenna repair yet (see below); no ECO sign-off check has run on a layout |
+| 1.1 | not released | see below | strip mask ECO, trials 1 to 18 (*Strip mask ECO*) | not signed off: trials 14, 15 and 17 routed clean, but none has got through antenna repair yet (see below); no ECO sign-off check has run on a layout |
 
 Release 1.0 stands. Its clean rebuild in this checkout at commit 7c1e7ee (whose 1.0 flow is that of 6e3a72f), with
 an empty build folder and 8 threads, ended on SIGNOFF PASS csc_reduction: 29 passed, with `runs/signoff.csv`
@@ -46,8 +46,9 @@ Closed:
   and the hand-off views follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml`
   has the same limits and a `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's
   record.
-* CI (`.ci/run` on a clean clone of c998673, empty environment and HOME, 6 threads beside a running route): 8 passed,
-  0 failed, in 13.5 minutes; it runs the patched copy's lock, design, bench and mutant checks and its four-state
+* CI (`.ci/run` on a clean clone of 0143ab6, empty environment and HOME, 6 threads beside a running route): 8 passed,
+  0 failed, in 15.3 minutes (c998673: 8 passed in 13.5 minutes); the commits after it change the route pass, its
+  exception list and documents only; it runs the patched copy's lock, design, bench and mutant checks and its four-state
   simulation.
 * Review row E1 (a whole `STRIP_MASK` write lost to `rst_ring_n`): the bench's `reset_ring` run on the patched RTL now
   sends a whole write and resets the ring 0 to 3 clk_ring cycles after its last byte; no answer leaves, and the
@@ -68,8 +69,10 @@ Open:
   at 7 threads) routes globally in its own session, routed in detail to no violation in 25 iterations (80 minutes),
   and repairs antennas in the same session: 1,485 diodes, after which the detailed route started again from 46,466
   violations, as a whole new route does, and had reached 27,131 after its second iteration when the session had to
-  land (*Strip mask ECO*, trials 16 and 17). The record names the next attempt: take out the 1.0 diodes, which the
-  rerouted nets no longer need where they stand, and insert the new routes' diodes on the global routes.
+  land. Trial 18 replaced the 4,930 diodes of 1.0 with 5,514 on the global routes, and its detailed route began
+  from 92,370 violations, worse than trial 16, so it was stopped and reverted (*Strip mask ECO*, trials 16 to 18).
+  The route pass at commit ef3eb89 is trial 17's. Its antenna round needs about the time of a second whole route,
+  which puts the whole ECO at about four and a half hours in one session.
 * A route pass that ends with violations writes its database (`unclean_route.odb`), and the second attempt routes
   only those violations' nets again (commit e6cf9be). That path has not run yet.
 * The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
