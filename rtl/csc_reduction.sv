@@ -97,8 +97,10 @@ module csc_reduction
 
   // Crossing resets
   // Every crossing joins the core to one far domain. A core reset clears the core's request flop, which holds
-  // the far side in reset until the core has seen it there, so even a short core reset reaches the slow ring
-  // clock. The far side's own reset reaches the core through the returned level.
+  // the far side's crossing state clear until the core has seen it there, so even a short core reset reaches
+  // the slow ring clock. The far side's own reset reaches the core through the returned level.
+  // Both sides clear their crossing state synchronously on these levels, and only the own domain's reset acts
+  // asynchronously, so that every path from a crossing level into another domain's register is a timed path.
   localparam int CROSSINGS = 3;
   localparam int LANE = 0;
   localparam int LINK = 1;
@@ -106,8 +108,9 @@ module csc_reduction
 
   logic [CROSSINGS-1:0] far_clk;
   logic [CROSSINGS-1:0] far_local_n;
-  logic [CROSSINGS-1:0] far_crossing_n;
-  logic [CROSSINGS-1:0] core_crossing_n;
+  logic [CROSSINGS-1:0] far_keep;
+  logic [CROSSINGS-1:0] far_open;
+  logic [CROSSINGS-1:0] core_ready;
 
   assign far_clk = {clk_ring_tree, clk_lnk_tree, clk_smp_tree};
   assign far_local_n = {rst_ring_local_n, rst_lnk_local_n, rst_smp_local_n};
@@ -133,13 +136,14 @@ module csc_reduction
       .q(request_far)
     );
 
-    assign far_crossing_n[x] = far_local_n[x] && (request_far || test_mode);
+    assign far_open[x] = request_far || test_mode;
 
-    always_ff @(posedge far_clk[x] or negedge far_crossing_n[x]) begin
-      if (!far_crossing_n[x]) begin
+    // Report the far side ready only once its crossing state is clear
+    always_ff @(posedge far_clk[x] or negedge far_local_n[x]) begin
+      if (!far_local_n[x]) begin
         far_ready <= 1'b0;
       end else begin
-        far_ready <= 1'b1;
+        far_ready <= far_open[x] && far_keep[x];
       end
     end
 
@@ -152,22 +156,44 @@ module csc_reduction
       .q(far_seen)
     );
 
-    assign core_crossing_n[x] = rst_core_local_n && ((core_request_n && far_seen) || test_mode);
+    assign core_ready[x] = (core_request_n && far_seen) || test_mode;
   end
 
-  logic rst_smp_lane_n;
-  logic rst_core_lane_n;
-  logic rst_lnk_link_n;
-  logic rst_core_link_n;
-  logic rst_ring_register_n;
-  logic rst_core_register_n;
+  // Keep the lane write pointers through rst_smp_n
+  // Starts that the lanes took before an rst_smp_n must still reach the core, so the trigger record queue and
+  // the lane FIFOs clear their write pointers only on the core's request. In functional mode these registers
+  // have no asynchronous reset, and the core's request reaches them within two clk_smp edges during any reset.
+  logic lane_hold;
+  logic rst_lane_pointer_n;
 
-  assign rst_smp_lane_n = far_crossing_n[LANE];
-  assign rst_core_lane_n = core_crossing_n[LANE];
-  assign rst_lnk_link_n = far_crossing_n[LINK];
-  assign rst_core_link_n = core_crossing_n[LINK];
-  assign rst_ring_register_n = far_crossing_n[REGISTER];
-  assign rst_core_register_n = core_crossing_n[REGISTER];
+  assign rst_lane_pointer_n = rst_smp_local_n || !test_mode;
+
+  sync_cell u_sync_lane_hold (
+    .clk(clk_smp_tree),
+    .rst_n(rst_lane_pointer_n),
+    .d(g_crossing[LANE].core_request_n),
+    .q(lane_hold)
+  );
+
+  assign far_keep[LANE] = lane_hold || test_mode;
+  assign far_keep[LINK] = 1'b1;
+  assign far_keep[REGISTER] = 1'b1;
+
+  // Tell a core reset's recovery from a far reset
+  // The lane crossing drains the trigger records of a far reset as cut events, but discards them while the
+  // core recovers from its own reset, until its request has been released for two cycles.
+  logic [1:0] lane_request_settle;
+  logic lane_keep;
+
+  always_ff @(posedge clk_core or negedge rst_core_local_n) begin
+    if (!rst_core_local_n) begin
+      lane_request_settle <= '0;
+    end else begin
+      lane_request_settle <= {lane_request_settle[0], g_crossing[LANE].core_request_n};
+    end
+  end
+
+  assign lane_keep = (g_crossing[LANE].core_request_n && &lane_request_settle) || test_mode;
 
   // Signals between the units
   logic [LAYERS-1:0] layer_enable;
@@ -176,6 +202,8 @@ module csc_reduction
   logic clk_linker;
   logic clk_readout;
 
+  logic lane_taken;
+  logic lane_open;
   logic [LAYERS-1:0] lane_pending;
   logic [LAYERS-1:0] start_pending;
   logic start_grant;
@@ -252,13 +280,16 @@ module csc_reduction
     ) u_region (
       .clk_smp(clk_smp_tree),
       .clk_core(clk_core),
-      .rst_smp_lane_n(rst_smp_lane_n),
+      .rst_smp_n(rst_smp_local_n),
+      .smp_open(far_open[LANE]),
+      .rst_pointer_n(rst_lane_pointer_n),
+      .pointer_keep(far_keep[LANE]),
       .rst_core_n(rst_core_local_n),
-      .rst_core_lane_n(rst_core_lane_n),
+      .lane_open(lane_open),
       .scan_en(scan_en),
       .lane_data(lane_data[SAMPLE_BITS*l +: SAMPLE_BITS]),
       .lane_valid(lane_valid[l]),
-      .lane_start(lane_start),
+      .lane_start(lane_taken),
       .gate_enable(layer_enable[l]),
       .lane_pending(lane_pending[l]),
       .start_pending(start_pending[l]),
@@ -322,7 +353,8 @@ module csc_reduction
 
   readout_packer u_packer (
     .clk(clk_readout),
-    .rst_n(rst_core_link_n),
+    .rst_n(rst_core_local_n),
+    .open(core_ready[LINK]),
     .pack_valid(pack_valid),
     .pack_slot(pack_slot),
     .pack_trigger(pack_trigger),
@@ -349,7 +381,8 @@ module csc_reduction
   output_fifo u_output_fifo (
     .clk_core(clk_core),
     .clk_write(clk_readout),
-    .rst_core_link_n(rst_core_link_n),
+    .rst_core_n(rst_core_local_n),
+    .link_open(core_ready[LINK]),
     .write_valid(fifo_write),
     .write_offset(fifo_offset),
     .write_data(fifo_data),
@@ -359,7 +392,7 @@ module csc_reduction
     .events_sent(events_sent),
     .clk_lnk(clk_lnk_tree),
     .rst_lnk_n(rst_lnk_local_n),
-    .rst_lnk_link_n(rst_lnk_link_n),
+    .core_alive(far_open[LINK]),
     .link_data(link_data),
     .link_valid(link_valid),
     .link_ready(link_ready)
@@ -369,11 +402,17 @@ module csc_reduction
   event_controller u_controller (
     .clk_core(clk_core),
     .rst_core_n(rst_core_local_n),
-    .rst_core_lane_n(rst_core_lane_n),
-    .rst_core_link_n(rst_core_link_n),
+    .lane_ready(core_ready[LANE]),
+    .lane_keep(lane_keep),
+    .link_open(core_ready[LINK]),
+    .lane_open(lane_open),
     .clk_smp(clk_smp_tree),
-    .rst_smp_lane_n(rst_smp_lane_n),
+    .rst_smp_n(rst_smp_local_n),
+    .smp_open(far_open[LANE]),
+    .rst_pointer_n(rst_lane_pointer_n),
+    .pointer_keep(far_keep[LANE]),
     .lane_start(lane_start),
+    .lane_taken(lane_taken),
     .ttc_trigger_number(ttc_trigger_number),
     .ttc_bunch_tag(ttc_bunch_tag),
     .ttc_busy(ttc_busy),
@@ -418,7 +457,7 @@ module csc_reduction
   ring_node u_ring (
     .clk_ring(clk_ring_tree),
     .rst_ring_n(rst_ring_local_n),
-    .rst_ring_register_n(rst_ring_register_n),
+    .core_alive(far_open[REGISTER]),
     .ring_in_data(ring_in_data),
     .ring_in_frame(ring_in_frame),
     .ring_out_data(ring_out_data),
@@ -435,7 +474,7 @@ module csc_reduction
   register_file u_registers (
     .clk_core(clk_core),
     .rst_core_n(rst_core_local_n),
-    .rst_core_register_n(rst_core_register_n),
+    .register_open(core_ready[REGISTER]),
     .request(request),
     .request_write(request_write),
     .request_address(request_address),

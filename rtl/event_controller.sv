@@ -5,11 +5,17 @@ module event_controller
 (
   input  logic clk_core,
   input  logic rst_core_n,
-  input  logic rst_core_lane_n,
-  input  logic rst_core_link_n,
+  input  logic lane_ready,
+  input  logic lane_keep,
+  input  logic link_open,
+  output logic lane_open,
   input  logic clk_smp,
-  input  logic rst_smp_lane_n,
+  input  logic rst_smp_n,
+  input  logic smp_open,
+  input  logic rst_pointer_n,
+  input  logic pointer_keep,
   input  logic lane_start,
+  output logic lane_taken,
   input  logic [TRIGGER_BITS-1:0] ttc_trigger_number,
   input  logic [BUNCH_BITS-1:0] ttc_bunch_tag,
   output logic ttc_busy,
@@ -66,12 +72,54 @@ module event_controller
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [RECORD_POINTER_BITS-1:0] from_gray(input logic [RECORD_POINTER_BITS-1:0] value);
+    logic [RECORD_POINTER_BITS-1:0] binary;
+    binary[RECORD_POINTER_BITS-1] = value[RECORD_POINTER_BITS-1];
+    for (int i = RECORD_POINTER_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ value[i];
+    end
+    return binary;
+  endfunction
+
+  // Accept starts once the core has shown the crossing open
+  // After any reset the lanes take a start only from the cycle in which ttc_busy falls, because the core
+  // opens the lane crossing only after it has drained the records of the reset.
+  logic busy_core;
+  logic busy_smp;
+  logic accepting;
+
+  sync_cell #(
+    .RESET_VALUE(1'b1)
+  ) u_busy_sync (
+    .clk(clk_smp),
+    .rst_n(rst_smp_n),
+    .d(busy_core),
+    .q(busy_smp)
+  );
+
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      accepting <= 1'b0;
+    end else if (!smp_open) begin
+      accepting <= 1'b0;
+    end else if (!busy_smp) begin
+      accepting <= 1'b1;
+    end
+  end
+
+  assign ttc_busy = busy_smp || !smp_open;
+  assign lane_taken = lane_start && smp_open && (accepting || !busy_smp);
+
   // Take the trigger number and bunch tag with lane_start
   // A record waits until its start is granted, which can take four clk_smp cycles from idle, and a start may
   // come in every cycle until ttc_busy is seen, so the queue holds eight records.
+  // The entry is written on every start, taken or not, so that a pointer step never publishes an old record.
+  // The pointer is held only in Gray code: an rst_smp_n during a step can then only leave it old or new.
   logic [7:0][RECORD_BITS-1:0] record_entry;
   logic [RECORD_POINTER_BITS-1:0] record_write;
   logic [RECORD_POINTER_BITS-1:0] record_write_gray;
+
+  assign record_write = from_gray(record_write_gray);
 
   always_ff @(posedge clk_smp) begin
     if (lane_start) begin
@@ -79,12 +127,12 @@ module event_controller
     end
   end
 
-  always_ff @(posedge clk_smp or negedge rst_smp_lane_n) begin
-    if (!rst_smp_lane_n) begin
-      record_write <= '0;
+  always_ff @(posedge clk_smp or negedge rst_pointer_n) begin
+    if (!rst_pointer_n) begin
       record_write_gray <= '0;
-    end else if (lane_start) begin
-      record_write <= record_write + 1'b1;
+    end else if (!pointer_keep) begin
+      record_write_gray <= '0;
+    end else if (lane_taken) begin
       record_write_gray <= to_gray(record_write + 1'b1);
     end
   end
@@ -97,7 +145,7 @@ module event_controller
   for (genvar i = 0; i < RECORD_POINTER_BITS; i++) begin : g_record_sync
     sync_cell u_record_sync (
       .clk(clk_core),
-      .rst_n(rst_core_lane_n),
+      .rst_n(rst_core_n),
       .d(record_write_gray[i]),
       .q(record_write_core[i])
     );
@@ -105,18 +153,6 @@ module event_controller
 
   assign record_available = record_write_core != to_gray(record_read);
   assign record = record_entry[record_read[2:0]];
-
-  // Raise busy in the clk_smp domain
-  logic busy_core;
-
-  sync_cell #(
-    .RESET_VALUE(1'b1)
-  ) u_busy_sync (
-    .clk(clk_smp),
-    .rst_n(rst_smp_lane_n),
-    .d(busy_core),
-    .q(ttc_busy)
-  );
 
   // Slot table
   slot_state_t [SLOTS-1:0] state;
@@ -131,25 +167,25 @@ module event_controller
   logic [SLOT_BITS-1:0] allocate_index;
   logic [SLOT_BITS-1:0] oldest_index;
   logic [SLOT_BITS-1:0] pack_index;
-  logic lane_alive;
-  logic link_alive;
 
-  // Follow the crossing resets as levels
-  always_ff @(posedge clk_core or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
-      lane_alive <= 1'b0;
-    end else begin
-      lane_alive <= 1'b1;
+  // Drain the records of a far reset
+  // After an rst_smp_n every record still queued becomes a cut event or a counted drop. The crossing stays
+  // closed until the queue is empty, so that no later start meets a record of the reset.
+  logic lane_drain;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lane_drain <= 1'b0;
+    end else if (!lane_keep) begin
+      lane_drain <= 1'b0;
+    end else if (!lane_ready) begin
+      lane_drain <= 1'b1;
+    end else if (!record_available) begin
+      lane_drain <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_link_n) begin
-    if (!rst_core_link_n) begin
-      link_alive <= 1'b0;
-    end else begin
-      link_alive <= 1'b1;
-    end
-  end
+  assign lane_open = lane_ready && !lane_drain;
 
   // Summarize the slots
   logic [SLOTS-1:0] filling;
@@ -230,16 +266,22 @@ module event_controller
   logic slot_available;
 
   assign slot_available = state[allocate_index] == FREE;
-  assign grant_now = &start_pending && record_available && !start_grant && lane_alive;
+  assign grant_now = record_available && (lane_open ? &start_pending && !start_grant : lane_drain);
 
-  always_ff @(posedge clk_core or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  // Discard the records while the core recovers from its own reset
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       start_grant <= 1'b0;
       start_slot <= '0;
       start_drop <= 1'b0;
       record_read <= '0;
+    end else if (!lane_keep) begin
+      start_grant <= 1'b0;
+      start_slot <= '0;
+      start_drop <= 1'b0;
+      record_read <= from_gray(record_write_core);
     end else begin
-      start_grant <= grant_now;
+      start_grant <= grant_now && lane_open;
       if (grant_now) begin
         start_slot <= allocate_index;
         start_drop <= !slot_available;
@@ -256,7 +298,7 @@ module event_controller
   logic [EVENT_COUNT_BITS-1:0] events_taken;
 
   assign link_now = link_candidate_found && &clusters_ready && !link_busy && !link_start && linker_enable;
-  assign offer_now = state[pack_index] == READY && !pack_valid && readout_enable && link_alive;
+  assign offer_now = state[pack_index] == READY && !pack_valid && readout_enable && link_open;
   assign free_now = events_sent != events_taken;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -275,8 +317,10 @@ module event_controller
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_link_n) begin
-    if (!rst_core_link_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      events_taken <= '0;
+    end else if (!link_open) begin
       events_taken <= '0;
     end else if (free_now) begin
       events_taken <= events_taken + 1'b1;
@@ -339,7 +383,7 @@ module event_controller
       end
 
       for (int s = 0; s < SLOTS; s++) begin
-        if (state[s] == FILLING && !lane_alive) begin
+        if (state[s] == FILLING && !lane_open) begin
           state[s] <= READY;
           slot_cut[s] <= 1'b1;
         end else if (state[s] == FILLING && &ended[s]) begin
@@ -358,7 +402,7 @@ module event_controller
       end
 
       // Offer slots to the packer in event order
-      if (!link_alive) begin
+      if (!link_open) begin
         pack_valid <= 1'b0;
         pack_index <= oldest_index;
         for (int s = 0; s < SLOTS; s++) begin
@@ -376,7 +420,7 @@ module event_controller
       end
 
       // Free the oldest slot once its trailer has left the link
-      if (free_now && link_alive) begin
+      if (free_now && link_open) begin
         state[oldest_index] <= FREE;
         oldest_index <= oldest_index + 1'b1;
       end
@@ -384,7 +428,7 @@ module event_controller
   end
 
   always_ff @(posedge clk_core) begin
-    if (free_now && link_alive) begin
+    if (free_now && link_open) begin
       assert (state[oldest_index] == PACKED)
         else $error("event_controller: link acknowledged slot %0d before it was packed", oldest_index);
     end
@@ -418,18 +462,18 @@ module event_controller
       readout_enable <= 1'b0;
     end else begin
       for (int l = 0; l < LAYERS; l++) begin
-        layer_enable[l] <= lane_pending[l] || |filling || |linking || |packing || pedestal_pending[l];
+        layer_enable[l] <= lane_pending[l] || |filling || |linking || |packing || pedestal_pending[l] || !lane_open;
       end
       linker_enable <= |started || |linking || link_busy;
-      readout_enable <= |ready || |packing;
+      readout_enable <= |ready || |packing || !link_open;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       busy_core <= 1'b1;
     end else begin
-      busy_core <= free_count < 3'd2;
+      busy_core <= !lane_open || free_count < 3'd2;
     end
   end
 
@@ -444,7 +488,7 @@ module event_controller
       end else if (grant_now && !slot_available && dropped != '1) begin
         dropped <= dropped + 1'b1;
       end
-      if (free_now && link_alive) begin
+      if (free_now && link_open) begin
         events <= events + 1'b1;
       end
     end

@@ -4,14 +4,17 @@ module lane_capture
   import csc_pkg::*;
 (
   input  logic clk_smp,
-  input  logic rst_smp_lane_n,
+  input  logic rst_smp_n,
+  input  logic smp_open,
+  input  logic rst_pointer_n,
+  input  logic pointer_keep,
   input  logic [SAMPLE_BITS-1:0] lane_data,
   input  logic lane_valid,
   input  logic lane_start,
   input  logic clk_core,
   input  logic clk_region,
   input  logic rst_core_n,
-  input  logic rst_core_lane_n,
+  input  logic lane_open,
   output logic lane_pending,
   output logic start_pending,
   output logic start_cut,
@@ -40,8 +43,9 @@ module lane_capture
 );
 
   // Sixteen entries, because the first pop of an event waits for the gate to open and for the start grant,
-  // about 7 core cycles, and the write side sees pops two clk_smp cycles late. Eight entries would leave
-  // about one core cycle of margin.
+  // about 7 core cycles, while the lane pushes one entry every clk_smp cycle. The write side never reads the
+  // read pointer, since the lane cannot wait, so the depth alone keeps the FIFO from overflowing. Eight
+  // entries would leave about one core cycle of margin.
   localparam int DEPTH = 16;
   localparam int INDEX_BITS = 4;
   localparam int POINTER_BITS = INDEX_BITS + 1;
@@ -69,6 +73,15 @@ module lane_capture
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [POINTER_BITS-1:0] from_gray(input logic [POINTER_BITS-1:0] value);
+    logic [POINTER_BITS-1:0] binary;
+    binary[POINTER_BITS-1] = value[POINTER_BITS-1];
+    for (int i = POINTER_BITS - 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ value[i];
+    end
+    return binary;
+  endfunction
+
   // Frame the event by position
   logic receiving;
   logic [POSITION_BITS-1:0] position;
@@ -76,8 +89,11 @@ module lane_capture
 
   assign push = lane_start || receiving;
 
-  always_ff @(posedge clk_smp or negedge rst_smp_lane_n) begin
-    if (!rst_smp_lane_n) begin
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      receiving <= 1'b0;
+      position <= '0;
+    end else if (!smp_open) begin
       receiving <= 1'b0;
       position <= '0;
     end else if (lane_start) begin
@@ -90,9 +106,13 @@ module lane_capture
   end
 
   // Push one entry per lane cycle
+  // The write pointer is held only in Gray code and survives rst_smp_n, like the trigger record queue's, so
+  // that the core sees every start that the lanes took. The core discards what follows a reset.
   entry_t [DEPTH-1:0] storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_gray;
+
+  assign write_pointer = from_gray(write_gray);
 
   entry_t arriving;
 
@@ -107,12 +127,12 @@ module lane_capture
     end
   end
 
-  always_ff @(posedge clk_smp or negedge rst_smp_lane_n) begin
-    if (!rst_smp_lane_n) begin
-      write_pointer <= '0;
+  always_ff @(posedge clk_smp or negedge rst_pointer_n) begin
+    if (!rst_pointer_n) begin
+      write_gray <= '0;
+    end else if (!pointer_keep) begin
       write_gray <= '0;
     end else if (push) begin
-      write_pointer <= write_pointer + 1'b1;
       write_gray <= to_gray(write_pointer + 1'b1);
     end
   end
@@ -124,17 +144,17 @@ module lane_capture
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_pointer_sync
     sync_cell u_write_sync (
       .clk(clk_core),
-      .rst_n(rst_core_lane_n),
+      .rst_n(rst_core_n),
       .d(write_gray[i]),
       .q(write_gray_core[i])
     );
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       lane_pending <= 1'b0;
     end else begin
-      lane_pending <= write_gray_core != read_gray;
+      lane_pending <= lane_open && write_gray_core != read_gray;
     end
   end
 
@@ -198,11 +218,19 @@ module lane_capture
     endcase
   end
 
-  always_ff @(posedge clk_region or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  // Empty the FIFO while the crossing is closed
+  // The starts that it holds reach the core as trigger records, so the entries themselves can go.
+  always_ff @(posedge clk_region or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       mode <= IDLE;
       read_pointer <= '0;
       read_gray <= '0;
+      start_cut <= 1'b0;
+      slot <= '0;
+    end else if (!lane_open) begin
+      mode <= IDLE;
+      read_pointer <= from_gray(write_gray_core);
+      read_gray <= write_gray_core;
       start_cut <= 1'b0;
       slot <= '0;
     end else begin
@@ -223,21 +251,22 @@ module lane_capture
   assign start_pending = mode == PENDING;
 
   // Check for overflow against the core pointer itself
-  // The write side has no use for the read pointer, since the lane never waits, so only this check reads it.
+  // Only this check reads the read pointer across the crossing. It is held off while the core side is reset or
+  // closed, since the core side then clears or moves its pointer before the write side is cleared.
   always_ff @(posedge clk_smp) begin
-    if (push) begin
+    if (push && rst_core_n && lane_open) begin
       assert (write_gray != {~read_gray[POINTER_BITS-1:POINTER_BITS-2], read_gray[POINTER_BITS-3:0]})
         else $error("lane_capture: lane crossing overflow");
     end
   end
 
   // Count the position of the next sample
-  always_ff @(posedge clk_region or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  always_ff @(posedge clk_region or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       strip <= '0;
       time_sample <= '0;
       strip_base <= '0;
-    end else if (mode_next == PENDING) begin
+    end else if (!lane_open || mode_next == PENDING) begin
       strip <= '0;
       time_sample <= '0;
       strip_base <= '0;
@@ -280,8 +309,12 @@ module lane_capture
     sample_offset <= word_offset;
   end
 
-  always_ff @(posedge clk_region or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  always_ff @(posedge clk_region or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      sample_valid <= 1'b0;
+      port_free <= 1'b1;
+      event_cut <= 1'b0;
+    end else if (!lane_open) begin
       sample_valid <= 1'b0;
       port_free <= 1'b1;
       event_cut <= 1'b0;
@@ -364,8 +397,11 @@ module lane_capture
     write_data <= data_next;
   end
 
-  always_ff @(posedge clk_region or negedge rst_core_lane_n) begin
-    if (!rst_core_lane_n) begin
+  always_ff @(posedge clk_region or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_pending <= 1'b0;
+      event_written <= 1'b0;
+    end else if (!lane_open) begin
       write_pending <= 1'b0;
       event_written <= 1'b0;
     end else begin

@@ -5,7 +5,8 @@ module output_fifo
 (
   input  logic clk_core,
   input  logic clk_write,
-  input  logic rst_core_link_n,
+  input  logic rst_core_n,
+  input  logic link_open,
   input  logic write_valid,
   input  logic [FIFO_ADDRESS_BITS-1:0] write_offset,
   input  logic [31:0] write_data,
@@ -15,7 +16,7 @@ module output_fifo
   output logic [EVENT_COUNT_BITS-1:0] events_sent,
   input  logic clk_lnk,
   input  logic rst_lnk_n,
-  input  logic rst_lnk_link_n,
+  input  logic core_alive,
   output logic [31:0] link_data,
   output logic link_valid,
   input  logic link_ready
@@ -57,8 +58,14 @@ module output_fifo
   logic [POINTER_BITS-1:0] read_gray_core;
   logic [POINTER_BITS-1:0] read_pointer_core;
 
-  always_ff @(posedge clk_core or negedge rst_core_link_n) begin
-    if (!rst_core_link_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      committed <= '0;
+      visible <= '0;
+      visible_gray <= '0;
+      read_pointer_core <= '0;
+      room <= POINTER_BITS'(FIFO_WORDS);
+    end else if (!link_open) begin
       committed <= '0;
       visible <= '0;
       visible_gray <= '0;
@@ -109,14 +116,14 @@ module output_fifo
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_pointer_sync
     sync_cell u_write_sync (
       .clk(clk_lnk),
-      .rst_n(rst_lnk_link_n),
+      .rst_n(rst_lnk_n),
       .d(visible_gray[i]),
       .q(visible_gray_lnk[i])
     );
 
     sync_cell u_read_sync (
       .clk(clk_core),
-      .rst_n(rst_core_link_n),
+      .rst_n(rst_core_n),
       .d(read_gray[i]),
       .q(read_gray_core[i])
     );
@@ -125,7 +132,7 @@ module output_fifo
   for (genvar i = 0; i < EVENT_COUNT_BITS; i++) begin : g_event_sync
     sync_cell u_event_sync (
       .clk(clk_core),
-      .rst_n(rst_core_link_n),
+      .rst_n(rst_core_n),
       .d(event_gray[i]),
       .q(event_gray_core[i])
     );
@@ -134,8 +141,10 @@ module output_fifo
   // Take the event count one cycle after the synchronizer
   // A link reset clears the count and reaches the core through a synchronizer of the same depth, so the
   // extra stage keeps a half-cleared count from freeing a slot.
-  always_ff @(posedge clk_core or negedge rst_core_link_n) begin
-    if (!rst_core_link_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      events_sent <= '0;
+    end else if (!link_open) begin
       events_sent <= '0;
     end else begin
       events_sent <= count_from_gray(event_gray_core);
@@ -149,7 +158,6 @@ module output_fifo
   } mode_t;
 
   mode_t mode;
-  logic core_alive;
   logic [POINTER_BITS-1:0] write_pointer_lnk;
   logic [POINTER_BITS-1:0] fetch_address;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -162,6 +170,7 @@ module output_fifo
   logic [31:0] second_data;
   logic second_valid;
   logic second_counts;
+  logic second_starts;
   logic head_counts;
   logic [WORD_COUNT_BITS-1:0] position;
   logic [WORD_COUNT_BITS-1:0] last_position;
@@ -169,13 +178,13 @@ module output_fifo
   logic [31:0] header_second;
   logic header_second_known;
 
-  // Mark the core as present only while its crossing is out of reset
-  always_ff @(posedge clk_lnk or negedge rst_lnk_link_n) begin
-    if (!rst_lnk_link_n) begin
-      core_alive <= 1'b0;
+  // Follow the write pointer while the core is out of reset
+  always_ff @(posedge clk_lnk or negedge rst_lnk_n) begin
+    if (!rst_lnk_n) begin
+      write_pointer_lnk <= '0;
+    end else if (!core_alive) begin
       write_pointer_lnk <= '0;
     end else begin
-      core_alive <= 1'b1;
       write_pointer_lnk <= from_gray(visible_gray_lnk);
     end
   end
@@ -210,11 +219,17 @@ module output_fifo
   assign in_flight = read_issue || issued_valid || arrive_valid;
   assign arrival_first = arrive_valid && position == WORD_COUNT_BITS'(1) && !header_second_known;
   assign need_header = position == WORD_COUNT_BITS'(1) && !header_second_known;
-  assign accept = mode == NORMAL && arrive_valid && stage_room;
+  assign accept = mode == NORMAL && core_alive && arrive_valid && stage_room;
   assign reject = mode == NORMAL && arrive_valid && !stage_room;
   assign pad = mode == FLUSH && position != '0 && !need_header && stage_room;
   assign clear_pointers = mode == FLUSH && !need_header;
   assign event_last = position != WORD_COUNT_BITS'(1) && position >= last_position && position != '0;
+
+  // Drop an event that the link has not shown when the core reset arrives
+  // Only its first word can wait in the second stage word behind the word on link_data.
+  logic drop_unshown;
+
+  assign drop_unshown = mode == NORMAL && !core_alive && second_valid && second_starts;
 
   always_comb begin
     if (position == WORD_COUNT_BITS'(1)) begin
@@ -304,6 +319,10 @@ module output_fifo
           position <= position + 1'b1;
         end
       end
+      if (drop_unshown) begin
+        position <= '0;
+        header_second_known <= 1'b0;
+      end
     end
   end
 
@@ -324,6 +343,7 @@ module output_fifo
       head_counts <= 1'b0;
       second_valid <= 1'b0;
       second_counts <= 1'b0;
+      second_starts <= 1'b0;
     end else begin
       if (!link_valid || pop) begin
         if (second_valid) begin
@@ -331,6 +351,7 @@ module output_fifo
           head_counts <= second_counts;
           second_valid <= push;
           second_counts <= push_counts;
+          second_starts <= position == '0;
         end else begin
           link_valid <= push;
           head_counts <= push_counts;
@@ -341,6 +362,13 @@ module output_fifo
       end else if (push) begin
         second_valid <= 1'b1;
         second_counts <= push_counts;
+        second_starts <= position == '0;
+      end
+      if (drop_unshown) begin
+        second_valid <= 1'b0;
+        if (pop) begin
+          link_valid <= 1'b0;
+        end
       end
       // Trailers in the stage belong to slots that a core reset has already emptied
       if (!core_alive) begin

@@ -5,6 +5,7 @@ module readout_packer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic open,
   input  logic pack_valid,
   input  logic [SLOT_BITS-1:0] pack_slot,
   input  logic [TRIGGER_BITS-1:0] pack_trigger,
@@ -106,6 +107,11 @@ module readout_packer
       calc_size <= 1'b0;
       calc_reader <= 1'b0;
       calc_layer <= '0;
+    end else if (!open) begin
+      calc_valid <= 1'b0;
+      calc_size <= 1'b0;
+      calc_reader <= 1'b0;
+      calc_layer <= '0;
     end else begin
       calc_valid <= request_valid;
       calc_size <= request_size;
@@ -174,6 +180,11 @@ module readout_packer
       a_size <= 1'b0;
       a_reader <= 1'b0;
       a_layer <= '0;
+    end else if (!open) begin
+      a_valid <= 1'b0;
+      a_size <= 1'b0;
+      a_reader <= 1'b0;
+      a_layer <= '0;
     end else begin
       a_valid <= calc_valid;
       a_size <= calc_size;
@@ -231,6 +242,11 @@ module readout_packer
       b_size <= 1'b0;
       b_reader <= 1'b0;
       b_layer <= '0;
+    end else if (!open) begin
+      b_valid <= 1'b0;
+      b_size <= 1'b0;
+      b_reader <= 1'b0;
+      b_layer <= '0;
     end else begin
       b_valid <= a_valid;
       b_size <= a_size;
@@ -270,6 +286,11 @@ module readout_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      c_valid <= 1'b0;
+      c_size <= 1'b0;
+      c_reader <= 1'b0;
+      c_layer <= '0;
+    end else if (!open) begin
       c_valid <= 1'b0;
       c_size <= 1'b0;
       c_reader <= 1'b0;
@@ -330,6 +351,12 @@ module readout_packer
       d_reader <= 1'b0;
       d_layer <= '0;
       d_run_start <= '0;
+    end else if (!open) begin
+      d_valid <= 1'b0;
+      d_size <= 1'b0;
+      d_reader <= 1'b0;
+      d_layer <= '0;
+      d_run_start <= '0;
     end else begin
       d_valid <= c_valid;
       d_size <= c_size;
@@ -370,6 +397,10 @@ module readout_packer
       e_valid <= 1'b0;
       e_layer <= '0;
       e_words <= '0;
+    end else if (!open) begin
+      e_valid <= 1'b0;
+      e_layer <= '0;
+      e_words <= '0;
     end else begin
       e_valid <= d_valid && d_size;
       e_layer <= d_layer;
@@ -384,6 +415,16 @@ module readout_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      phase <= IDLE;
+      size_layer <= '0;
+      size_results <= '0;
+      running_offset <= '0;
+      layer_base <= '0;
+      total_words <= '0;
+      fifo_commit <= 1'b0;
+      fifo_commit_words <= '0;
+      pack_done <= 1'b0;
+    end else if (!open) begin
       phase <= IDLE;
       size_layer <= '0;
       size_results <= '0;
@@ -534,6 +575,19 @@ module readout_packer
         reader_address[r] <= '0;
         issue_step <= '0;
         issue_offset <= '0;
+      end else if (!open) begin
+        state <= READER_IDLE;
+        step <= '0;
+        window <= '0;
+        in_run <= 1'b0;
+        remaining <= '0;
+        offset <= '0;
+        run_start <= '0;
+        header_valid <= 1'b0;
+        issue[r] <= 1'b0;
+        reader_address[r] <= '0;
+        issue_step <= '0;
+        issue_offset <= '0;
       end else begin
         issue[r] <= read_now;
         if (header_take[r]) begin
@@ -624,6 +678,12 @@ module readout_packer
         write_index <= '0;
         read_index <= '0;
         count <= '0;
+      end else if (!open) begin
+        stage1_valid <= 1'b0;
+        stage2_valid <= 1'b0;
+        write_index <= '0;
+        read_index <= '0;
+        count <= '0;
       end else begin
         stage1_valid <= issue[r];
         stage2_valid <= stage1_valid;
@@ -665,6 +725,8 @@ module readout_packer
   // The address register of a reader is shared by its three layers, so only read_valid is per layer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= '0;
+    end else if (!open) begin
       read_valid <= '0;
     end else begin
       for (int l = 0; l < LAYERS; l++) begin
@@ -719,6 +781,9 @@ module readout_packer
     if (!rst_n) begin
       event_index <= '0;
       event_active <= 1'b0;
+    end else if (!open) begin
+      event_index <= '0;
+      event_active <= 1'b0;
     end else if (phase == ROOM) begin
       event_index <= '0;
       event_active <= 1'b1;
@@ -751,6 +816,9 @@ module readout_packer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      favour_second <= 1'b0;
+      fifo_write <= 1'b0;
+    end else if (!open) begin
       favour_second <= 1'b0;
       fifo_write <= 1'b0;
     end else begin

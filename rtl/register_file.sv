@@ -5,7 +5,7 @@ module register_file
 (
   input  logic clk_core,
   input  logic rst_core_n,
-  input  logic rst_core_register_n,
+  input  logic register_open,
   input  logic request,
   input  logic request_write,
   input  logic [15:0] request_address,
@@ -39,7 +39,7 @@ module register_file
 
   sync_cell u_request_sync (
     .clk(clk_core),
-    .rst_n(rst_core_register_n),
+    .rst_n(rst_core_n),
     .d(request),
     .q(request_seen)
   );
@@ -94,12 +94,17 @@ module register_file
   access_t access;
 
   // Serve one request at a time
-  always_ff @(posedge clk_core or negedge rst_core_register_n) begin
-    if (!rst_core_register_n) begin
+  logic finish;
+
+  assign finish = access == EXECUTE && !(write && pedestal_hit && pedestal_busy);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       access <= IDLE;
       answer <= 1'b0;
-      answer_data <= '0;
-      answer_bad_address <= 1'b0;
+    end else if (!register_open) begin
+      access <= IDLE;
+      answer <= 1'b0;
     end else begin
       case (access)
         IDLE: begin
@@ -112,14 +117,21 @@ module register_file
           access <= EXECUTE;
         end
         default: begin
-          if (!(write && pedestal_hit && pedestal_busy)) begin
+          if (finish) begin
             access <= IDLE;
             answer <= request_seen;
-            answer_data <= write ? '0 : read_value;
-            answer_bad_address <= !known;
           end
         end
       endcase
+    end
+  end
+
+  // Hold the answer through a core reset
+  // The ring node can take the answer until it sees the reset, so a reset must not change it.
+  always_ff @(posedge clk_core) begin
+    if (finish && register_open) begin
+      answer_data <= write ? '0 : read_value;
+      answer_bad_address <= !known;
     end
   end
 
@@ -135,7 +147,7 @@ module register_file
   // Write the settings
   logic write_now;
 
-  assign write_now = access == EXECUTE && write && known && !(pedestal_hit && pedestal_busy);
+  assign write_now = finish && write && known && register_open;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -5,7 +5,7 @@ module ring_node
 (
   input  logic clk_ring,
   input  logic rst_ring_n,
-  input  logic rst_ring_register_n,
+  input  logic core_alive,
   input  logic [7:0] ring_in_data,
   input  logic ring_in_frame,
   output logic [7:0] ring_out_data,
@@ -86,21 +86,12 @@ module ring_node
   assign ring_out_data = stage_data[DELAY_STAGES];
   assign ring_out_frame = stage_frame[DELAY_STAGES];
 
-  // Follow the core through the crossing reset
-  logic core_alive;
+  // Pick up the answer toggle
   logic answer_seen;
-
-  always_ff @(posedge clk_ring or negedge rst_ring_register_n) begin
-    if (!rst_ring_register_n) begin
-      core_alive <= 1'b0;
-    end else begin
-      core_alive <= 1'b1;
-    end
-  end
 
   sync_cell u_answer_sync (
     .clk(clk_ring),
-    .rst_n(rst_ring_register_n),
+    .rst_n(rst_ring_n),
     .d(answer),
     .q(answer_seen)
   );
@@ -149,8 +140,10 @@ module ring_node
     end
   end
 
-  always_ff @(posedge clk_ring or negedge rst_ring_register_n) begin
-    if (!rst_ring_register_n) begin
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      request <= 1'b0;
+    end else if (!core_alive) begin
       request <= 1'b0;
     end else if (issue) begin
       request <= !request;
@@ -159,7 +152,7 @@ module ring_node
 
   // Keep what the frame asked for until its answer is taken
   // The flags are copied with the last byte, because the next frame can start parsing before this one's
-  // answer is taken.
+  // answer is taken. A core reset forgets both, so that an access that it met is answered not ready.
   logic parse_issued;
   logic frame_addressed;
   logic frame_write;
@@ -185,6 +178,10 @@ module ring_node
         frame_addressed <= addressed;
         frame_write <= parse_write;
         frame_issued <= parse_issued || issue;
+      end
+      if (!core_alive) begin
+        parse_issued <= 1'b0;
+        frame_issued <= 1'b0;
       end
     end
   end

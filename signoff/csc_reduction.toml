@@ -70,7 +70,7 @@ reason = "typical-only SRAM view with a 0.04 ns transition limit that no cell me
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_crossing[*].core_request_n", "u_controller.busy_core", "u_controller.record_write_gray", "u_layer[*].u_region.u_capture.write_gray", "u_output_fifo.event_gray", "u_output_fifo.read_gray", "u_output_fifo.visible_gray", "u_registers.answer", "u_ring.request"]
+from = ["g_crossing[*].core_request_n", "u_controller.busy_core", "u_controller.record_write", "u_controller.record_write_gray", "u_layer[*].u_region.u_capture.write_gray", "u_output_fifo.event_gray", "u_output_fifo.read_gray", "u_output_fifo.visible_gray", "u_registers.answer", "u_ring.request"]
 reason = "Gray-coded FIFO and event pointers, request and answer toggles, the busy level and the cross-domain reset requests, each through a two-flop sync_cell"
 
 [[crossing]]
