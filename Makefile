@@ -113,19 +113,14 @@ four-state-bad:
 # Back end, from scan stitching to hand-off views
 include flow/backend.mk
 
-# Strip mask ECO of release 1.1
-include flow/mask.mk
-
 # Whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the sign-off command on the final
-# database, whose figures go to runs/signoff.csv, and the project's own checks, then the same for the strip mask ECO
-# of release 1.1 on that database
+# database, whose figures go to runs/signoff.csv, and the project's own checks
 # Both parts run to their end, so that one failure still leaves the other's verdict, and the target fails if either
 # failed.
 signoff: finish handoff
 	status=0; \
 	signoff run signoff/csc_reduction.toml --out $(BUILD)/signoff/full --record -j $(THREADS) || status=1; \
 	$(MAKE) -k check-backend four-state four-state-bad || status=1; \
-	$(MAKE) mask-signoff || status=1; \
 	exit $$status
 
 # Continuous integration
