@@ -36,10 +36,27 @@ Resets inside
 -------------
 
 Each domain has a ``reset_sync`` on its own pin: asserted at once, released after two edges of its clock, bypassed by
-the pin when ``test_mode`` is high. A crossing is held in reset on both sides while either domain is in reset. The other
-domain's reset reaches a domain only through a ``sync_cell`` of that domain, so it asserts and releases on the local
-clock. The top provides, for each domain D and each crossing X, a local reset ``rst_D_n`` and a crossing reset
-``rst_X_D_n`` (own reset and the synchronized far reset).
+the pin when ``test_mode`` is high. Only this local reset acts asynchronously. The crossings (lane, link and register)
+clear their state synchronously on two levels that the top makes for each crossing in ``g_crossing``:
+
+* ``far_open`` on the far clock, low from the second far edge after the core asks for a reset (``core_request_n``
+  low) until the far domain has seen the request released.
+* ``core_ready`` on ``clk_core``, low from the second core edge after the far side's ``far_ready`` falls (on the far
+  domain's reset or on the core's request) until it has risen again.
+
+Both are flop outputs, so every path from them into a register of another reset domain is an ordinary timed path. A
+core reset holds ``core_request_n`` low until the far side has shown itself cleared, so even a short core reset
+reaches the slow ring clock. ``far_steady`` is ``far_open`` held low for four far edges more after it rises: the lanes
+take starts and the link framer reads the FIFO only once it is high, so that after a short far reset the core has
+closed its side before the far side opens. In test mode these levels are held high, and each reset pin clears its own
+domain only.
+
+The lane crossing differs in one respect. The write pointers of the trigger record queue and of the six lane FIFOs
+survive ``rst_smp_n`` and are cleared only on the core's request (``lane_hold``), so that every start taken before an
+``rst_smp_n`` reaches the core. While the lane crossing is closed the controller drains the record queue, turning each
+record into a cut event or a counted drop, and the regions empty their FIFOs. The crossing opens (``lane_open``) only
+once the queue is empty, and the lanes take a start again from the cycle in which ``ttc_busy`` falls. During the
+core's own reset and four cycles after, the records are discarded instead.
 
 Layer region
 ------------
@@ -47,9 +64,10 @@ Layer region
 ``layer_region`` (parameter ``LAYER``) holds one lane crossing, the accumulator, the cluster finder, the layer memory
 and the layer's clock gate. All core signals below are on ``clk_core``; the region's own flops are behind its gate,
 except the lane crossing's pointer synchronizers, which run free. Besides the signals in the table, the region takes
-``clk_smp``, ``clk_core``, ``rst_smp_lane_n`` (clk_smp side of the lane crossing), ``rst_core_n`` (accumulator,
-finder and memory read port), ``rst_core_lane_n`` (core side of the lane crossing), ``scan_en`` (test enable of
-its gate) and its lane: ``lane_data`` (12 bits), ``lane_valid`` and ``lane_start`` on clk_smp.
+``clk_smp``, ``clk_core``, ``rst_smp_n`` and ``smp_open`` (clk_smp side of the lane crossing), ``rst_pointer_n`` and
+``pointer_keep`` (its write pointer), ``rst_core_n``, ``lane_open`` (core side of the lane crossing), ``scan_en``
+(test enable of its gate) and its lane: ``lane_data`` (12 bits), ``lane_valid`` and the start that the controller
+took (``lane_start``) on clk_smp.
 
 =====================  ====  =========================================================================================
 Signal                 Dir   Meaning
@@ -82,7 +100,7 @@ cycle ahead of the write. A read that meets a write is a design error and an ass
 
 The controller issues ``start_grant`` to all six regions together once each shows ``start_pending``, so that the six
 lanes of one event always share one slot, then the regions run freely. An event ends for the controller when all six
-have given ``event_written`` or any has given ``event_cut``, or when the lane crossing was reset.
+have given ``event_written`` or any has given ``event_cut``, or when the lane crossing closed.
 
 The lane crossing holds 16 entries. It fills while the head entry waits for ``start_grant``, so the grant must come
 within 12 core cycles after ``lane_pending`` rises, which includes the cycles that the gate takes to open. With 8
@@ -148,10 +166,11 @@ The write side (clk_core, with the SRAM write port on the gated readout clock) t
 write pointer, and a commit that advances the write pointer. The read side (clk_lnk) prefetches through the SRAM's
 falling-edge read into a two-word output stage, parses each event header for the word count, and counts events whose
 trailer has left in a Gray-coded counter, which the controller reads through synchronizers to free slots in order.
-A clk_core reset resets the write side and, through the crossing reset, the read pointer; the framer is in clk_lnk
-logic and keeps its count, so it finishes a broken event as the interface specification states. A clk_lnk reset
-resets the read side and, through the crossing reset, the write side and the packer; the controller then marks every
-packed but unacknowledged slot for packing again.
+A clk_core reset resets the write side and, once the link side sees ``far_open`` fall, clears the read pointer. The
+framer is in clk_lnk logic and keeps its count, so it finishes the event that it had begun as the interface
+specification states. An event whose first word waits in the output stage behind the word on ``link_data`` has not
+begun, and the framer drops it. A clk_lnk reset resets the read side, and the closed crossing clears the write side
+and the packer; the controller then marks every packed but unacknowledged slot for packing again.
 
 Controller and gates
 --------------------

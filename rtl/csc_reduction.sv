@@ -110,6 +110,7 @@ module csc_reduction
   logic [CROSSINGS-1:0] far_local_n;
   logic [CROSSINGS-1:0] far_keep;
   logic [CROSSINGS-1:0] far_open;
+  logic [CROSSINGS-1:0] far_steady;
   logic [CROSSINGS-1:0] core_ready;
 
   assign far_clk = {clk_ring_tree, clk_lnk_tree, clk_smp_tree};
@@ -118,6 +119,7 @@ module csc_reduction
   for (genvar x = 0; x < CROSSINGS; x++) begin : g_crossing
     logic core_request_n;
     logic request_far;
+    logic [3:0] request_settle;
     logic far_ready;
     logic far_seen;
 
@@ -137,6 +139,19 @@ module csc_reduction
     );
 
     assign far_open[x] = request_far || test_mode;
+
+    // Wait four far edges more before opening towards the far domain
+    // After a short far reset the far side can release before the core has closed its side, which clears its
+    // pointers and busy level one clk_core cycle after it sees the reset. The wait covers that.
+    always_ff @(posedge far_clk[x] or negedge far_local_n[x]) begin
+      if (!far_local_n[x]) begin
+        request_settle <= '0;
+      end else begin
+        request_settle <= {request_settle[2:0], request_far};
+      end
+    end
+
+    assign far_steady[x] = (request_far && &request_settle) || test_mode;
 
     // Report the far side ready only once its crossing state is clear
     always_ff @(posedge far_clk[x] or negedge far_local_n[x]) begin
@@ -181,15 +196,17 @@ module csc_reduction
 
   // Tell a core reset's recovery from a far reset
   // The lane crossing drains the trigger records of a far reset as cut events, but discards them while the
-  // core recovers from its own reset, until its request has been released for two cycles.
-  logic [1:0] lane_request_settle;
+  // core recovers from its own reset, until its request has been released for four cycles. The far side can
+  // clear its pointers one clk_smp cycle after it reports ready, and four cycles cover that through the
+  // pointer synchronizers.
+  logic [3:0] lane_request_settle;
   logic lane_keep;
 
   always_ff @(posedge clk_core or negedge rst_core_local_n) begin
     if (!rst_core_local_n) begin
       lane_request_settle <= '0;
     end else begin
-      lane_request_settle <= {lane_request_settle[0], g_crossing[LANE].core_request_n};
+      lane_request_settle <= {lane_request_settle[2:0], g_crossing[LANE].core_request_n};
     end
   end
 
@@ -281,7 +298,7 @@ module csc_reduction
       .clk_smp(clk_smp_tree),
       .clk_core(clk_core),
       .rst_smp_n(rst_smp_local_n),
-      .smp_open(far_open[LANE]),
+      .smp_open(far_steady[LANE]),
       .rst_pointer_n(rst_lane_pointer_n),
       .pointer_keep(far_keep[LANE]),
       .rst_core_n(rst_core_local_n),
@@ -393,6 +410,7 @@ module csc_reduction
     .clk_lnk(clk_lnk_tree),
     .rst_lnk_n(rst_lnk_local_n),
     .core_alive(far_open[LINK]),
+    .core_steady(far_steady[LINK]),
     .link_data(link_data),
     .link_valid(link_valid),
     .link_ready(link_ready)
@@ -409,6 +427,7 @@ module csc_reduction
     .clk_smp(clk_smp_tree),
     .rst_smp_n(rst_smp_local_n),
     .smp_open(far_open[LANE]),
+    .smp_steady(far_steady[LANE]),
     .rst_pointer_n(rst_lane_pointer_n),
     .pointer_keep(far_keep[LANE]),
     .lane_start(lane_start),

@@ -12,6 +12,7 @@ module event_controller
   input  logic clk_smp,
   input  logic rst_smp_n,
   input  logic smp_open,
+  input  logic smp_steady,
   input  logic rst_pointer_n,
   input  logic pointer_keep,
   input  logic lane_start,
@@ -83,7 +84,8 @@ module event_controller
 
   // Accept starts once the core has shown the crossing open
   // After any reset the lanes take a start only from the cycle in which ttc_busy falls, because the core
-  // opens the lane crossing only after it has drained the records of the reset.
+  // opens the lane crossing only after it has drained the records of the reset. The busy level counts only
+  // once the far side is steady, since it must have been sampled after the core saw the reset.
   logic busy_core;
   logic busy_smp;
   logic accepting;
@@ -100,15 +102,15 @@ module event_controller
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       accepting <= 1'b0;
-    end else if (!smp_open) begin
+    end else if (!smp_steady) begin
       accepting <= 1'b0;
     end else if (!busy_smp) begin
       accepting <= 1'b1;
     end
   end
 
-  assign ttc_busy = busy_smp || !smp_open;
-  assign lane_taken = lane_start && smp_open && (accepting || !busy_smp);
+  assign ttc_busy = busy_smp || !smp_open || !smp_steady;
+  assign lane_taken = lane_start && smp_steady && (accepting || !busy_smp);
 
   // Take the trigger number and bunch tag with lane_start
   // A record waits until its start is granted, which can take four clk_smp cycles from idle, and a start may

@@ -17,6 +17,7 @@ module output_fifo
   input  logic clk_lnk,
   input  logic rst_lnk_n,
   input  logic core_alive,
+  input  logic core_steady,
   output logic [31:0] link_data,
   output logic link_valid,
   input  logic link_ready
@@ -182,7 +183,7 @@ module output_fifo
   always_ff @(posedge clk_lnk or negedge rst_lnk_n) begin
     if (!rst_lnk_n) begin
       write_pointer_lnk <= '0;
-    end else if (!core_alive) begin
+    end else if (!core_steady) begin
       write_pointer_lnk <= '0;
     end else begin
       write_pointer_lnk <= from_gray(visible_gray_lnk);
@@ -289,7 +290,7 @@ module output_fifo
           read_pointer <= '0;
           read_gray <= '0;
         end
-        if (core_alive && position == '0 && !in_flight) begin
+        if (core_steady && position == '0 && !in_flight) begin
           mode <= NORMAL;
         end
       end
