@@ -225,12 +225,11 @@ Reset           What the ports show
                 (trailer status 1). The lanes are ignored until the first ``lane_start`` after ``ttc_busy``
                 falls.
 ``rst_core_n``  ``ttc_busy`` is high. Every event held in the block is lost and the registers return to their
-                reset values. An event that the link has begun is finished to its header's word count with zero
-                words and a trailer of status 2. Ring accesses are answered not ready.
-``rst_lnk_n``   ``link_valid`` is low. After the reset the link sends, from its first word, every event whose
-                trailer had not left, oldest first. An event whose trailer left in the last 8 clk_lnk cycles
-                before the reset can be sent twice, so the receiver must restart its framing with this reset and
-                drop a repeated trigger number.
+                reset values. The link side finishes the event that it had begun, with a trailer of status 2
+                if words were lost. Ring accesses are answered not ready.
+``rst_lnk_n``   ``link_valid`` is low. After the reset the link sends again, from its first word, every event
+                whose trailer had not left, oldest first. The receiver must restart its framing with this reset
+                and drop a repeated trigger number.
 ``rst_ring_n``  ``ring_out_frame`` is low and frames inside the node are lost. The registers keep their values.
 ==============  ============================================================================================
 
@@ -245,7 +244,9 @@ Mode           test_mode   scan_en   Clocks and resets
 =============  ==========  ========  ===================================================================
 functional     0           0         four clocks on their pins, each reset through its synchronizer
 shift          1           1         scan clock on the ``clk_core`` pin, every reset pin drives its clears
-capture        1           0         as functional, with every domain on the ``clk_core`` pin
+capture        1           0         as functional, with every domain on the ``clk_core`` pin; each reset pin
+                                         clears its own domain directly and the crossings get no reset of
+                                         their own, so assert and release the four reset pins together
 =============  ==========  ========  ===================================================================
 
 In test mode a clock multiplexer at the root of clk_smp, clk_lnk and clk_ring selects the ``clk_core`` pin, so the

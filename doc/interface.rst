@@ -51,17 +51,20 @@ n mod ``STRIPS`` at time sample n div ``STRIPS`` on every lane, whatever ``lane_
 
 * A cycle whose ``lane_valid`` bit is low is a missing sample of that layer. It is stored as 0 and adds nothing to the
   strip's charge.
-* ``lane_start`` high before the event's last cycle ends that event early as a cut event, and starts the next one.
+* ``lane_start`` high in any cycle up to and including the event's last cycle (n = 8 x ``STRIPS`` - 1) ends that
+  event early as a cut event, and starts the next one.
 * Cycles after the last one and before the next ``lane_start`` are ignored.
 * ``ttc_trigger_number`` and ``ttc_bunch_tag`` are taken in the ``lane_start`` cycle and belong to that event.
 
 The block holds four event slots. An event takes a slot when it starts, and gives it back when the link has taken the
 last word of that event. An event that starts while no slot is free is dropped whole and counted in ``DROPPED``. The
 block sustains one event every ``STRIPS`` x 8 clk_smp cycles, back to back, with up to two segments an event, while
-``link_ready`` stays high. Events with more segments can fill the slots at 24 strips, and ``ttc_busy`` then rises.
+``link_ready`` stays high. Events with more segments can fill the slots at any ``STRIPS``, and ``ttc_busy`` then
+rises.
 
 ``ttc_busy`` is high while fewer than two slots are free, and while the clk_smp or the clk_core logic is in reset. It
-follows the slot state within 6 clk_smp cycles. The trigger source should send no ``lane_start`` while it is high.
+rises at once with ``rst_smp_n``, and at the second clk_smp edge after ``rst_core_n`` falls. It follows the slot state
+within 6 clk_smp cycles. The trigger source should send no ``lane_start`` while it is high.
 
 While ``ttc_busy`` is low, starts may come in any cycle, and every event must still carry the trigger number and
 bunch tag of its own start. The block holds them in a queue of eight records until the start is granted a slot in the
@@ -223,9 +226,9 @@ Bits       Field
 23:0       trigger number
 =========  ==========================================================
 
-Status 2 is written by the link side alone, when the words behind an event's header were lost by a clk_core reset (see
-Resets). Such an event keeps the word count of its header: the lost words are replaced by 0x00000000, and the last
-word is this trailer. A receiver must take every event with status 2 as damaged, whatever its other words hold.
+Status 2 is written by the link side alone, for an event that had begun on the link when a clk_core reset lost some of
+its words (see Resets, ``rst_core_n``). Such an event keeps the word count of its header. A receiver must take every
+event with status 2 as damaged, whatever its other words hold.
 
 Register ring
 -------------
@@ -247,13 +250,16 @@ Byte   Content
 7      data bits 7:0
 =====  ===================================================================
 
+A request leaves the master with bits 6 to 4 clear.
+
 Every frame leaves on ``ring_out_*`` exactly 16 clk_ring cycles after it arrived, byte for byte, with these changes:
 
 * A frame with hop count 0 and bit 6 low is addressed to this node. It leaves with bit 6 set. A read returns the
   register in bytes 4 to 7. A write takes bytes 4 to 7 and leaves them unchanged.
 * Every other frame leaves with its hop count less one (modulo 256) and no other change.
 * If the clk_core logic is in reset, or the access has not finished in time, an addressed frame leaves with bits 6
-  and 5 set, and a read returns 0. A write answered not ready may still take effect later.
+  and 5 set, and a read returns 0. A write answered not ready may still take effect later. While the clk_core logic
+  is in reset no address is decoded, so bit 4 stays clear.
 * An address that is not in the map sets bits 6 and 4; a write to it does nothing, a read returns 0.
 * While clk_ring logic is in reset, ``ring_out_frame`` is low. Frames that were inside the node when the reset began
   are lost.
@@ -267,14 +273,17 @@ access is answered, not flagged). Values after a clk_core reset are given.
 =============  ===========  ====  ============  ===================================================================
 Address        Name         Type  Reset         Content
 =============  ===========  ====  ============  ===================================================================
-0x0000         ID           RO    0xC5C0_00ss   ss is ``STRIPS``
+0x0000         ID           RO    0xC5C0_00ss   ss is ``STRIPS`` as a binary byte (0x18 at 24 strips)
 0x0001         SLOPE        RW    0x0002_10FE   SLOPE[r] at bits 4r+3 to 4r, two's complement (-2, -1, 0, 1, 2)
 0x0002         WINDOW       RW    2             bits 3:0, road window in half-strips
 0x0003         MIN_LAYERS   RW    4             bits 2:0, fewest hit layers for a segment (1 to 6)
 0x0004         STATUS       RO                  bits 3:0 slot in use (bit s for slot s), bits 6:4 free slots
 0x0005         DROPPED      RW    0             events dropped for want of a slot, saturates at 0xFFFF_FFFF;
-                                                any write clears it
-0x0006         EVENTS       RO    0             events whose trailer has left on the link, wraps
+                                                any write clears it; a drop is counted within 10 clk_smp
+                                                cycles of its start
+0x0006         EVENTS       RO    0             events whose trailer has left on the link, wraps; each event
+                                                once, also when it is sent again after ``rst_lnk_n``; a
+                                                trailer that leaves after ``rst_core_n`` is not counted
 0x0010+l       THRESHOLD    RW    40            bits 14:0, cluster threshold of layer l (l = 0 to 5)
 0x0018+l       STRIP_MASK   RW    0             bits ``STRIPS``-1:0, bit k leaves strip k of layer l out of cluster
                                                 finding; ``STRIPS`` of 24 at most (release 1.1; in release 1.0 the
@@ -301,7 +310,9 @@ Where requests meet
   only whole events.
 * A register written from the ring while it is in use: as given under Registers.
 * Two ring frames addressed to this node back to back: each is answered. If the earlier access has not finished when
-  the later one arrives, the later one is answered not ready and is not carried out.
+  the later one arrives, the later one is answered not ready and is not carried out. An addressed frame that starts
+  9 clk_ring cycles after an addressed write (one idle cycle) is answered not ready and is not carried out; after a
+  read, or 10 cycles or more after a write, both are served.
 * ``DROPPED`` written in the cycle in which an event is dropped: the order is free; the count is 0 or 1 afterwards.
 
 Resets
@@ -317,16 +328,19 @@ Reset          What it does
 rst_smp_n      The event being received is cut: it leaves the link as a cut event. Samples are ignored until the
                first ``lane_start`` after the reset ends. ``ttc_busy`` is high during the reset.
 rst_core_n     Every event held in the block is lost: slots, settings and counters return to their reset values.
-               ``ttc_busy`` is high during the reset. If the link was in the middle of an event, the link side
-               finishes that event to its header's word count with 0x00000000 words and a trailer of status 2.
-               Events in the output FIFO behind it are lost without trace. Ring accesses are answered not ready.
+               ``ttc_busy`` is high during the reset. The link side sees the reset within 3 clk_lnk cycles. It
+               finishes the event whose header it was offering or sending then: words that had reached it leave
+               as they are, the others are replaced by 0x00000000, and the trailer has status 2 unless no word
+               was lost. Events behind it are lost without trace. Ring accesses are answered not ready.
 rst_lnk_n      ``link_valid`` is low during the reset. The event being sent is abandoned. After the reset the
                link sends, from its first word, every event whose trailer had not left before the reset, oldest
                first. An event whose trailer left in the last 8 clk_lnk cycles before the reset can be sent
-               twice. The receiver must restart its framing with this reset and drop a repeated trigger number.
+               again, also after each later ``rst_lnk_n`` that comes before another trailer has left. An event
+               that the link side is finishing after ``rst_core_n`` is not sent again. The receiver must restart
+               its framing with this reset and drop a repeated trigger number.
 rst_ring_n     Frames inside the node are lost; ``ring_out_frame`` is low during the reset. Registers keep their
                values. A write whose frame had arrived whole before the reset can still take effect, although its
-               answer is lost with the frame.
+               answer is lost with the frame. Bytes of a frame that began before ``rst_ring_n`` rose are dropped.
 =============  =================================================================================================
 
 A reset ends for a port when the port shows that it accepts again, and the first access after that is served
@@ -334,7 +348,8 @@ normally. For the lanes this is the fall of ``ttc_busy``: after ``rst_smp_n`` or
 stays high until the clk_smp and clk_core logic have both left reset, which takes up to 10 clk_smp cycles, and a
 ``lane_start`` in the first clk_smp cycle after ``ttc_busy`` falls starts an event. The link offers words again with
 ``link_valid``, and a word taken in the first clk_lnk cycle in which it is offered after ``rst_lnk_n`` rises is the
-first word of an event. A frame that starts in the first clk_ring cycle after ``rst_ring_n`` rises is forwarded.
+first word of an event. A frame that starts in the first clk_ring cycle after ``rst_ring_n`` rises is forwarded. A
+frame that starts in the first clk_ring cycle after ``rst_core_n`` rises is served normally.
 
 Test mode
 ---------
@@ -344,6 +359,8 @@ bypassed by its pin, and the regional clock gates are forced open while ``scan_e
 eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` on rising ``clk_core`` edges.
 
 With ``test_mode`` high and ``scan_en`` low the block works as in functional mode, with every domain on ``clk_core``.
+In capture mode each reset pin clears its own domain directly, and the crossings get no reset of their own, so assert
+and release the four reset pins together.
 The ring then runs at the core rate, so its 16-cycle latency and time-out count ``clk_core`` cycles: a read is
 answered normally, and a write can come back answered not ready although it takes effect. ``ttc_busy`` follows the
 slot state within 16 ``clk_core`` cycles.

@@ -437,18 +437,19 @@ latency and the commit. With two segments R = 180, so the layer ports need 193 c
 The packer is bound by its one write per cycle into the output FIFO, at about 215 cycles. With one layer per free cycle
 the reads alone would take 387 cycles, which is more than E at 24 and 25 strips.
 
-=======  =======  ===========  =============  ===========  =============  ===========
-STRIPS   E        Link cycles  Link, two      Packer, two  Link, four     Packer, four
-                               segments       segments     segments       segments
-=======  =======  ===========  =============  ===========  =============  ===========
-24       359.3    384          51%            60%          102%           114%
-32       479.0    512          38%            45%          76%            85%
-40       598.8    640          31%            36%          61%            68%
-=======  =======  ===========  =============  ===========  =============  ===========
+=======  =======  ===========  =============  ===========
+STRIPS   E        Link cycles  Link, two      Packer, two
+                               segments       segments
+=======  =======  ===========  =============  ===========
+24       359.3    384          51%            60%
+32       479.0    512          38%            45%
+40       598.8    640          31%            36%
+=======  =======  ===========  =============  ===========
 
-The packer column is T_pack / E, with T_pack about 215 cycles for two segments and about 409 for four. Note that a
-stream of four-segment events cannot be sustained below 28 strips, because the packer needs more than E, and at 24
-strips the link is short as well. ``ttc_busy`` then holds the trigger source back, and no event is lost while the
+The packer column is T_pack / E, with T_pack about 215 cycles for two segments. A stream of four-segment events cannot
+be sustained at any ``STRIPS`` from 24 to 40. The packer places an event only when the 512-word output FIFO has room
+for all of it, so a 391-word event waits until most of the previous one has left, and packing and sending follow each
+other instead of overlapping. ``ttc_busy`` then holds the trigger source back, and no event is lost while the
 source obeys it. The rate of the specification holds for two segments at every ``STRIPS`` from 24 to 40.
 
 Slots
