@@ -11,7 +11,7 @@ STAMP := scripts/stamp
 DESIGN := csc_reduction
 export BUILD_DIR := $(BUILD)
 
-.PHONY: all ci signoff four-state four-state-bad views synth floorplan global_place place ci-flow check-flow check-floorplan check-floorplan-bad \
+.PHONY: all ci signoff four-state four-state-bad views synth floorplan global_place place ci-flow check-resets-placed check-resets-bad check-flow check-floorplan check-floorplan-bad \
   layout-image FORCE
 
 all: place
@@ -80,7 +80,19 @@ check-flow: global_place
 check-floorplan: global_place
 	FLOORPLAN_DB=$(BUILD)/global_place/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
 
-ci-flow: check-flow check-floorplan check-floorplan-bad
+ci-flow: check-flow check-floorplan check-floorplan-bad check-resets-placed check-resets-bad
+
+# Sources of every clear and set pin, and the check's failure on a clear moved onto a crossing register
+check-resets-placed: global_place
+	CHECK_DB=$(BUILD)/global_place/$(DESIGN).odb $(OPENROAD) scripts/check_reset_sources.tcl
+
+check-resets-bad: global_place
+	SPOIL=cleared SPOIL_STAGE=global_place $(OPENROAD) scripts/spoil_database.tcl
+	CHECK_DB=$(BUILD)/check/cleared.odb $(OPENROAD) scripts/check_reset_sources.tcl > $(BUILD)/check/cleared.log 2>&1 \
+	  && { echo "check-resets-bad: the check passed a clear driven by a crossing register"; exit 1; } || true
+	@grep -q 'FAIL register g_crossing\[1\].u_sync_core.q.* drives the clear of u_controller.events_taken' \
+	  $(BUILD)/check/cleared.log
+	@echo "check-resets-bad: the check failed the clear driven by a crossing register, as it must"
 
 # The floorplan check must fail on a database with one SRAM flipped
 check-floorplan-bad: global_place

@@ -7,7 +7,7 @@ SLOW_CORNER := ss_100C_1v60
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: scan clock route eco finish handoff layout-routed scan-shift scan-shift-broken check-clock check-clock-bad \
+.PHONY: scan clock route eco finish handoff layout-routed check-resets scan-shift scan-shift-broken check-clock check-clock-bad \
   check-gating check-gating-bad check-utilization check-utilization-bad check-views check-views-bad check-backend
 
 # Scan chains
@@ -172,5 +172,8 @@ check-views-bad: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_$(SLOW_CORNER).li
 	  echo "check-views-bad: the check failed the obstruction in the keep-out, as it must"; \
 	fi
 
+check-resets: finish
+	CHECK_DB=$(BUILD)/final/$(DESIGN).odb $(OPENROAD) scripts/check_reset_sources.tcl
+
 check-backend: scan-shift scan-shift-broken check-clock check-clock-bad check-gating check-gating-bad \
-  check-utilization check-utilization-bad check-views check-views-bad
+  check-utilization check-utilization-bad check-views check-views-bad check-resets check-resets-bad
