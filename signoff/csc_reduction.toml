@@ -67,6 +67,14 @@ output_ns = [0.0, 6.667]
 name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
 reason = "typical-only SRAM view with a 0.04 ns transition limit that no cell meets; held to the SDC's max_transition instead"
 
+# Registers that synthesis replaces by a constant
+# Each has a constant next state and no reset: the key layer's hit bit of every road is always 1, and reader 1 of the
+# packer reads only odd layers. Synthesis drops them, so the rtl check finds no partner for them in the netlist.
+[[retimed]]
+registers = ["u_linker.hits[2]", "u_linker.hits[8]", "u_linker.hits[14]", "u_linker.hits[20]", "u_linker.hits[26]",
+  "u_packer.g_reader[1].header_layer[0]"]
+reason = "constant next state and no reset: synthesis ties the register's output to that constant"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
