@@ -116,7 +116,8 @@ four-state-bad:
 	rm -rf $(BUILD)/four_state_bad && mkdir -p $(BUILD)/four_state_bad
 	cp -r rtl $(BUILD)/four_state_bad/rtl
 	sed -i '/if (!rst_lnk_n) begin/,/end else begin/{/link_valid <= 1.b0;/d}' $(BUILD)/four_state_bad/rtl/output_fifo.sv
-	! grep -q "link_valid <= 1'b0;" $(BUILD)/four_state_bad/rtl/output_fifo.sv
+	! sed -n '/if (!rst_lnk_n) begin/,/end else begin/p' $(BUILD)/four_state_bad/rtl/output_fifo.sv | \
+	  grep -q "link_valid <= 1'b0;"
 	scripts/four_state --rtl $(BUILD)/four_state_bad/rtl --out $(BUILD)/four_state_bad > $(BUILD)/four_state_bad/run.log 2>&1 \
 	  && { cat $(BUILD)/four_state_bad/run.log; echo "four-state-bad: the check passed a flop without reset"; exit 1; } || true
 	@grep 'link_valid is unknown' $(BUILD)/four_state_bad/run.log | head -1
