@@ -24,6 +24,7 @@ FLAG_STREAM = 0x20
 ALIGN_SHIFT = 8
 PHASE_CLASSES = 16
 STREAM_POOL = 16
+WORKLOAD_EVENTS = 40
 
 EVENT_FIELDS = 8
 NO_EXPECT = 0xFFFFFFFF
@@ -243,8 +244,17 @@ def run_workload(strips):
     settings = Settings(strips)
     random_pedestals(run, settings)
     block = run.add_settings(settings)
-    for index in range(14):
-        run.add(random_event(run, block, 2), block, gap=16 if index == 0 else 0, note="two segments")
+
+    # Keep only two-segment events of the largest size, five whole strips a layer for each segment, so that every
+    # event of the stream needs the same packer and link time and its latency can be compared along the stream
+    largest = 2 + 2 + 2 * LAYERS * (1 + 3 * 5) + 1
+    for index in range(WORKLOAD_EVENTS):
+        while True:
+            event = random_event(run, block, 2)
+            if len(model.event_words(settings, event).words) == largest:
+                break
+            run.triggers.discard(event.trigger)
+        run.add(event, block, gap=16 if index == 0 else 0, note=f"two segments, {largest} words")
     return run
 
 

@@ -43,6 +43,11 @@ module csc_reduction_tb;
   localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
   localparam int ASSOCIATION_CYCLES = 11;
 
+  // Workload window. The latency moves by up to 4 clk_core cycles between events with the phases at which the
+  // crossings are met, so the drift allowed is twice that.
+  localparam int WINDOW_EVENTS = 16;
+  localparam real LATENCY_DRIFT = 8.0;
+
   // Ports
   logic clk_core = 1'b0;
   logic clk_smp = 1'b0;
@@ -127,6 +132,7 @@ module csc_reduction_tb;
   int case_phase [MAX_CASES];
   longint case_phase_ps [MAX_CASES];
   real case_start_time [MAX_CASES];
+  real case_last_time [MAX_CASES];
   real case_done_time [MAX_CASES];
   longint case_done_cycle [MAX_CASES];
 
@@ -144,9 +150,6 @@ module csc_reduction_tb;
   int damaged_count = 0;
   int drops_expected = 0;
   int association_max = 0;
-  int header_count = 0;
-  longint first_header_cycle = 0;
-  longint last_header_cycle = 0;
   int busy_wait_cycles = 0;
 
   longint core_cycle = 0;
@@ -361,6 +364,7 @@ module csc_reduction_tb;
       case_repeat_allowed[i] = 1'b0;
       case_phase[i] = -1;
       case_start_time[i] = 0.0;
+      case_last_time[i] = 0.0;
       case_done_time[i] = 0.0;
       case_done_cycle[i] = 0;
     end
@@ -548,6 +552,10 @@ module csc_reduction_tb;
         #(LANE_DRIVE);
         lane_free = 1'b1;
       end
+
+      // Book the edge that samples the last lane cycle
+      if (n == case_cycles[index] - 1)
+        case_last_time[index] = n == 0 ? case_start_time[index] : smp_edge_time + smp_period;
     end
 
     if (case_flags[index] & FLAG_RESET_SMP) begin
@@ -769,10 +777,6 @@ module csc_reduction_tb;
       index = find_case(word[23:0]);
       if (index >= 0 && case_state[index] == CASE_LOST && lnk_cycle > core_reset_lnk_cycle + 4)
         fail($sformatf("trigger %06h was held before rst_core_n but still left the link", word[23:0]));
-      if (header_count == 0)
-        first_header_cycle = core_cycle;
-      last_header_cycle = core_cycle;
-      header_count++;
     end
     rx_words[rx_index] = word;
     if (rx_index == 1) begin
@@ -1199,14 +1203,75 @@ module csc_reduction_tb;
 
   // Runs
 
+  function automatic real latency_cycles(input int index);
+    return (case_done_time[index] - case_last_time[index]) / core_period;
+  endfunction
+
   task automatic run_workload();
+    int first;
+    int last;
+    int slots_seen;
+    real lane_cycles;
+    real reference;
+    real latency;
+    real rise;
+    real fall;
     real mean;
+
     ready_percent = 100;
     send_cases(0, case_count - 1);
     final_checks(1'b1);
-    mean = header_count > 1 ? real'(last_header_cycle - first_header_cycle) / real'(header_count - 1) : 0.0;
-    $display("%0d events, %0.1f clk_core cycles between headers, %0d lane cycles lost waiting for ttc_busy", header_count,
-             mean, busy_wait_cycles);
+
+    // Check that the events went back to back
+    if (busy_wait_cycles != 0)
+      fail($sformatf("the stream waited %0d lane cycles for ttc_busy to fall", busy_wait_cycles));
+
+    // Start the window at the first event that reuses a slot, once every slot has been taken
+    first = -1;
+    slots_seen = 0;
+    for (int i = 0; i < case_count && first < 0; i++) begin
+      if (slots_seen == (1 << SLOTS) - 1)
+        first = i;
+      slots_seen |= 1 << case_slot[i];
+    end
+
+    // End it before the last event, which is packed while the lanes are idle and so leaves early
+    last = case_count - 2;
+    if (first < 0 || last - first + 1 < WINDOW_EVENTS) begin
+      fail($sformatf("the stream of %0d events leaves %0d in the window after every slot was taken, fewer than %0d",
+                     case_count, first < 0 ? 0 : last - first + 1, WINDOW_EVENTS));
+      return;
+    end
+
+    // Check that the latency from last sample to trailer neither grows nor shrinks along the window
+    reference = latency_cycles(first);
+    rise = 0.0;
+    fall = 0.0;
+    for (int i = 0; i < case_count; i++) begin
+      latency = latency_cycles(i);
+      $display("case %0d: slot %0d, %0.1f clk_core cycles from last sample to trailer%s", i, case_slot[i], latency,
+               i < first ? string'(", before the window") : i > last ? string'(", after the window") : string'(""));
+      if (i >= first && i <= last) begin
+        if (latency - reference > rise)
+          rise = latency - reference;
+        if (reference - latency > fall)
+          fall = reference - latency;
+      end
+    end
+    if (rise > LATENCY_DRIFT)
+      fail($sformatf("latency grew by %0.1f clk_core cycles along the stream, from %0.1f at case %0d", rise, reference,
+                     first));
+    if (fall > LATENCY_DRIFT)
+      fail($sformatf("latency fell by %0.1f clk_core cycles along the stream, from %0.1f at case %0d", fall, reference,
+                     first));
+
+    // Take the rate from trailer to trailer over the window
+    mean = (case_done_time[last] - case_done_time[first]) / core_period / real'(last - first);
+    lane_cycles = STRIPS * SAMPLES * SMP_PERIOD / core_period;
+    $display("cases %0d to %0d: %0.2f clk_core cycles between trailers (%0.3f a strip), lanes %0.2f (%0.3f a strip)",
+             first, last, mean, mean / STRIPS, lane_cycles, lane_cycles / STRIPS);
+    $display("latency within +%0.1f and -%0.1f clk_core cycles of case %0d, %0d lane cycles lost waiting for ttc_busy",
+             rise, fall, first, busy_wait_cycles);
     $display("FIGURE event_cycles %0.2f", mean);
     $display("FIGURE strips %0d", STRIPS);
     $display("FIGURE association_cycles %0d", association_max);
