@@ -135,8 +135,9 @@ the gated share and the clk_core skew through the plan. The fixes are part of *P
      - serious
      - The packer reads two layers in each free cycle, writes each word at its offset and commits the event whole.
        It is then bound by the output port at about 215 cycles (*Plan of csc_reduction*, section Throughput).
-     - Bench run ``test=workload`` (14 two-segment events back to back) at 24 strips, the value in ``csc_pkg``:
-       357.15 cycles between events against 359.3. At other values the budget alone covers it.
+     - Bench run ``test=workload`` (40 events of 197 words, the largest with two segments, back to back) at 24
+       strips, the value in ``csc_pkg``: 359.26 cycles between trailers against the lanes' 359.3, with a steady
+       latency from last sample to trailer. At other values the budget alone covers it.
    * - M1
      - At ss a clkbuf_16 takes 0.3 to 0.6 ns, not the 0.3 ns of the budget, so the layer 1, 2 and 5 gates arrived
        2.01 to 2.15 ns from the pin and the insertion came to 4.3 ns on the first clock runs.

@@ -129,10 +129,20 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
      - What it covers
      - Sim time
    * - ``workload``
-     - 14 two-segment events back to back at the lane rate, ``link_ready`` high, pedestals on every strip. Prints
-       ``FIGURE event_cycles`` (mean ``clk_core`` cycles between event headers on the link), ``FIGURE strips`` and
-       ``FIGURE association_cycles`` (the largest association time in the event headers).
-     - 236 us
+     - 40 events back to back at the lane rate, ``link_ready`` high, pedestals on every strip. Every event has two
+       segments and 197 words, the largest two-segment event, so that each needs the same packer and link time.
+       The rate is taken over a window that starts at the first event that reuses a slot, once all four have been
+       taken, and ends at the last event but one, since the last event is packed while the lanes are idle and leaves
+       about 24 cycles early. ``FIGURE event_cycles`` is the mean number of ``clk_core`` cycles between trailers in
+       the window. The run also prints ``FIGURE strips`` and ``FIGURE association_cycles`` (the largest association
+       time in the event headers). It fails when a start has to wait for ``ttc_busy``, when the window holds fewer
+       than 16 events, or when the latency from an event's last lane sample to its trailer moves by more than 8
+       cycles, up or down, from that of the window's first event. A drifting latency means that the trailers do not
+       leave at the rate at which the events arrive. At 24 strips the trailers leave 359.26 cycles apart (14.97 a
+       strip, the lanes' own rate), and the latency stays within 1.9 cycles of 471.6. With ``+period_ns=15.9`` the
+       block falls behind the lanes, and the latency grows by 49.4 cycles and fails the run, while at 15.8 ns it
+       still passes.
+     - 361 us
    * - ``reset_smp``
      - ``rst_smp_n`` in time sample 2 and in the last time sample of an event. Each cut event must leave as a cut
        event, ``ttc_busy`` must stay high until the block takes events again (at most 10 ``clk_smp`` cycles after

@@ -141,15 +141,16 @@ Open:
 ## Targets and results
 
 Measured at the slow corner (ss, 1.60 V, 100 C, 5% derates) with parasitics extracted from the final layout unless
-stated, all in run D (flow of commit bd37585). Figures that rest on the typical-only SRAM views (power, SRAM read and
-write paths, the macros' share of the drop) are estimates.
+stated, all in run D (flow of commit bd37585), except the event cycles, which come from the bench's workload run at
+commit 32c1926. Figures that rest on the typical-only SRAM views (power, SRAM read and write paths, the macros' share of
+the drop) are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cells | about 40,000 (ceiling 80,000) | 41,380 synthesized, 41,372 in the sign-off count | run D sign-off |
 | Die | 2,740 x 2,280 um (6,247,200 um2, locked goal) | 2,740 x 2,280 um | run D sign-off (goals) |
 | Utilization | 44% at the floorplan | 44.0% at the floorplan, 45.3% of the core less the keep-out at the end | floorplan log, `make check-utilization` |
-| Event cycles per strip | at most 15.0 | 14.88 (357.15 cycles at 24 strips) | run D sign-off (bench `test=workload`) |
+| Event cycles per strip | at most 15.0 | 14.97 (359.26 cycles between trailers at 24 strips, against the lanes' 359.29) | bench `test=workload` at commit 32c1926 (*Sustained rate of the workload*) |
 | Road association | at most 14 cycles | 11 | run D sign-off (bench) |
 | Setup slack, func | no negative slack | +0.375 ns (ss), +3.906 ns (tt), +5.159 ns (ff) | run D sign-off |
 | Hold slack, func | no negative slack | +0.312 ns (ss), +0.160 ns (tt), +0.098 ns (ff), all on the removal check of one reset synchronizer | run D sign-off |
