@@ -71,9 +71,10 @@ At ``+period_ns=15.8`` the run passes (303.21 cycles against the lanes' 303.19),
 down to a clk_core of about 63 MHz. The third row shows the hazard of the old method: a latency that falls along the
 window gives a spacing below the lane rate.
 
-Not run
--------
+Sign-off with the longer workload
+--------------------------------
 
-The gate-level simulation, the power analysis and a whole sign-off run were not repeated with the longer workload.
-They need the synthesized and final netlists, and the power analysis takes its activity from this run, which now
-lasts 361 us instead of 236 us.
+Run E's ``make signoff`` at commit aec7526 ran the new workload in the bench, the gate-level simulation and the power
+analysis on run E's database, with SIGNOFF PASS. The goal reads ``event_cycles_per_strip: 14.969 (at most 15)``. The
+power analysis takes its activity from this run, which now lasts 361 us instead of 236 us and keeps every event at
+197 words, so its typical-corner figure rose from 79.6 mW (run D, 14 shorter events) to 97.3 mW.

@@ -4,8 +4,8 @@ csc_reduction is the cathode-strip cluster and segment reduction engine of a CSC
 event it stores eight 12-bit time samples of each strip on six chamber layers, finds charge clusters on each layer,
 links them across the layers into segments along five slope roads, and sends only the strips near a segment on a
 32-bit valid/ready link. It is one flat sky130 block (sky130_fd_sc_hd) clocked at 75 MHz, with eight SRAM macros,
-four clocks, a planned clk_core trunk with eight regional clock gates, and a scan shift mode. Release 1.1 adds a strip
-mask register for each layer, made as a functional ECO on the signed-off 1.0 database (*Release 1.1: strip mask*).
+four clocks, a planned clk_core trunk with eight regional clock gates, and a scan shift mode. Release 1.0.1 repairs the
+reset faults of release 1.0 at its clock-domain crossings, on a new layout.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -14,77 +14,76 @@ mask register for each layer, made as a functional ECO on the signed-off 1.0 dat
 | Release | Commit | Flow commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| 1.1 | not released | see below | strip mask ECO, trials 1 to 18 (*Strip mask ECO*) | not signed off: trials 14, 15 and 17 routed clean, but none has got through antenna repair yet (see below); no ECO sign-off check has run on a layout |
+| 1.0.1 | aec7526, RTL of eaf5ee9 | eaf5ee9 (1.0's flow scripts) | run E (*Reset repair at the crossings*) | SIGNOFF PASS, 29 checks (`make signoff` at commit aec7526) |
+| 1.1 | not released, deferred | b3cff2d | strip mask ECO on the 1.0 database, trials 1 to 18 (*Strip mask ECO*) | not signed off; deferred behind the reset repair |
 
-Release 1.0 stands. Its clean rebuild in this checkout at commit 7c1e7ee (whose 1.0 flow is that of 6e3a72f), with
-an empty build folder and 8 threads, ended on SIGNOFF PASS csc_reduction: 29 passed, with `runs/signoff.csv`
-unchanged, and every project check passed with run D's figures (clk_core 3.238 / 0.573 ns, gated share 89.0%,
-utilization 45.3%, scan shift 8 of 8 chains). The 1.0 RTL, testbench, model, scripts and sign-off configuration are
-as they were, so `make` still rebuilds that database. An earlier clean rebuild from commit 6e3a72f gave the same.
+The figures below come from commit aec7526 (run E and its sign-off) unless a run names another.
 
-## Status of release 1.1
+## Status of release 1.0.1
+
+Release 1.0.1 carries the repair of the reset faults at the lane, link and register crossings and the sustained
+workload figure. Its RTL is that of commit eaf5ee9; the commits after it change the testbench, the documents, the
+sign-off configuration and the project's checks.
 
 Closed:
 
-* Specification: `STRIP_MASK[l]` at 0x0018+l, sampled with `THRESHOLD[l]`, and what "left out" means at the layer
-  edges and for the packer (*Interface of csc_reduction*). Plan and ECO plan in *Release 1.1: strip mask*, reviewed
-  with rows E1 to E8 of the review table.
-* RTL, model and testbench as one patch, `eco/strip_mask.patch`, which `make mask-source` applies to a copy, whose
-  cases the patched generator writes. On that copy: sign-off lock, design and bench pass (18 of 18 items, all twelve
-  runs), the mutants check passes (30 of 30, and 15 of 20 in the control logic, the 1.0 survivors), and the
-  four-state simulation passes. The mask is applied where the final charge is stored, since the finder's own paths
-  have the least slack of the layer.
-* The ECO stage's edit (`scripts/eco_cones`, `flow/mask_eco.tcl`, `flow/mask.mk`): the patched netlist's new
-  registers (296 flops) and changed registers' cones are brought into the 1.0 final database with every start cell
-  locked and held; the answer registers keep their 1.0 input and read the mask through a new multiplexer in front of
-  it, so that the 1.0 read multiplexer stays (887 logic cells in the cones, 34 start cells removed); the new flops
-  join leaves of their own clock (at most four a leaf) and the scan chains behind a flop of the same leaf; new logic is
-  spread out of crowded bins. At placement clk_core's worst setup slack is +0.133 ns with no hold violation, and the
-  sign-off command's equiv (6 of 6) and crossings (9 of 9) pass on the placed database (trial 14). Then the block is
-  routed globally afresh and every net but the five trunk nets is routed again in detail (`flow/mask_route.tcl`),
-  since the incremental routes of trials 5 to 10 did not converge; two repair passes on extracted parasitics, fill
-  and the hand-off views follow with the 1.0 scripts. Its sign-off configuration `signoff/csc_reduction_mask.toml`
-  has the same limits and a `[frozen]` table on the 1.0 final database, with its exceptions written from the stage's
-  record.
-* CI (`.ci/run` on a clean clone of 0143ab6, empty environment and HOME, 6 threads beside a running route): 8 passed,
-  0 failed, in 15.3 minutes (c998673: 8 passed in 13.5 minutes); the commits after it change the route pass, its
-  exception list and documents only; it runs the patched copy's lock, design, bench and mutant checks and its four-state
-  simulation.
-* Review row E1 (a whole `STRIP_MASK` write lost to `rst_ring_n`): the bench's `reset_ring` run on the patched RTL now
-  sends a whole write and resets the ring 0 to 3 clk_ring cycles after its last byte; no answer leaves, and the
-  register holds its old value at delays 0 to 2 and the new one at 3, as the specification allows (commit c998673).
+* A start followed within about two clk_smp cycles by `rst_smp_n` now leaves the link as a cut event or is counted in
+  `DROPPED`: the lane write pointers survive `rst_smp_n`, and the controller drains the queued records before it opens
+  the crossing again.
+* A ring read met by a short `rst_core_n` is answered not ready with data 0, or normally with the register's value.
+* After `rst_core_n` the link framer drops an event whose first word has not been shown on the link.
+* lane_capture's overflow assertion is held off while the core side of the crossing is reset or closed.
+* Every crossing clears its state synchronously on flop levels, so no path runs from a clock edge through a clear
+  arc. The sign-off command does not time clear arcs; the project's `make check-resets` stands in: every clear and
+  set pin of the final database is driven only from reset pins, `test_mode`, ties or a reset synchronizer (3,421 pins,
+  9 sources), and the check fails on a clear moved onto a crossing register (`make check-resets-bad`).
+* The workload run measures a sustained rate: 359.26 clk_core cycles between trailers over events 4 to 38 of a
+  stream of 40, 14.97 a strip, against the lanes' own 359.29 (*Sustained rate of the workload*).
+* Run E: a new layout of the repaired RTL from an empty build folder with the 1.0 flow scripts (`make finish handoff`,
+  1 h 37 min on 8 threads). `make signoff` at commit aec7526 on that database ended on **SIGNOFF PASS csc_reduction: 29
+  passed** (not applicable: frozen, rebuilt, levels, faults, record; the run wrote its figures to `runs/signoff.csv`), with the
+  project's checks passing.
+* The project's own checks on run E's final database: scan shift through all eight chains, the clock check, gated
+  share (89.0%), utilization (45.3%), the hand-off views, the reset sources and the four-state simulation, each also
+  seen failing on its spoiled input.
+* Specification: the four-segment throughput statement, capture-mode resets and thirteen gaps (issue on the
+  specification), with the figures of the repaired design.
 
 Open:
 
-* **Release 1.1 is not signed off.** No ECO database has passed the route stage with its antenna repair, so none of
-  the ECO's sign-off checks or project checks has run on a layout. Trial 14 (commit b4e529a) and trial 15 (commit
-  2b02762) each routed globally with no overflow and in detail to no violation after 33 iterations (about 110 minutes
-  on 8 threads). Trial 14's antenna repair crashed (signal 11 in `repair_antennas`): its diodes' names clashed with
-  the 1.0 diodes after the first gap in their numbers, which the route pass now fills with stand-in cells during the
-  repair. Trial 15 repaired the antennas in a stage of its own, from the saved routed database: 1,515 diodes went in
-  without the crash, but the reroute lost a pin's access point and then broke the clk_core trunk's kept route
-  (DRT-0206) after 3,202 violations were left from 12,363. Trial 16 inserted 3,146 diodes on the global routes
-  before the detailed route, as the 1.0 route stage does; they crowded the die centre, and the route still held
-  24,118 violations after six iterations, so it was stopped. Trial 17 (the route pass of commit 04f76b3, run by hand
-  at 7 threads) routes globally in its own session, routed in detail to no violation in 25 iterations (80 minutes),
-  and repairs antennas in the same session: 1,485 diodes, after which the detailed route started again from 46,466
-  violations, as a whole new route does, and had reached 27,131 after its second iteration when the session had to
-  land. Trial 18 replaced the 4,930 diodes of 1.0 with 5,514 on the global routes, and its detailed route began
-  from 92,370 violations, worse than trial 16, so it was stopped and reverted (*Strip mask ECO*, trials 16 to 18).
-  The route pass at commit ef3eb89 is trial 17's. Its antenna round needs about the time of a second whole route,
-  which puts the whole ECO at about four and a half hours in one session.
-* A route pass that ends with violations writes its database (`unclean_route.odb`), and the second attempt routes
-  only those violations' nets again (commit e6cf9be). That path has not run yet.
-* The ECO now routes all signal nets again, not only the changed ones that its issue asked for: the incremental global
-  route took the wires off 3,276 unchanged nets, and the incremental detailed route did not converge (trials 8 and 9).
-* The sign-off lock check compares only the locked files under the name `csc_reduction-mask`; the configuration
-  includes the same locked limits file, which the lock does not tie to this name.
-* Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is a
-  property of the 1.0 crossing and is not covered by a test.
+* Bench cases for faults 1 to 4 of the reset issue, written from the specification by an engineer who did not write
+  the RTL, are not yet in the bench. Their draft passed on the repaired RTL in a trial outside the repository.
+* No sign-off item: `signoff/pending` holds no row. The DRC check does not check density (the command says so), and
+  the SRAMs are black boxes to it.
+* The timing of clear arcs is not measured by any tool here: the sign-off command times a clear only up to its pin.
+  The reset-source check shows that no such path starts at a clock edge; it does not time the release paths, which
+  sign-off's recovery and removal checks cover.
+* The four-edge wait after a far reset and the four-cycle wait after a core reset rest on reasoning about the clock
+  periods and the synchronizers' latency, not on a bench case: the bench runs fixed clock phases, so short far resets
+  at every phase are not swept.
+* Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is not
+  covered by a test, and whether the repaired crossing still allows it has not been worked out.
+* Weaknesses left alone: chain 0 holds every clk_smp flop and is 1,832 flops long, a fifth longer than the others,
+  and its links between the clk_smp regions have no lockup latch (review row D3); a trigger source that sends a start
+  in every cycle until it sees `ttc_busy` high loses the starts beyond the four slots, which `DROPPED` counts; a
+  stream of four-segment events is held back by `ttc_busy` at every `STRIPS` (*Plan of csc_reduction*, Throughput);
+  the route stage's global-route estimate read -10.4 ns before its own repair brought it to -0.031 ns, and the path
+  was not read; the ECO splits a slow net other than a tie net with a chain towards the middle of its loads, which
+  would not serve loads spread far apart (no such net is left); the tag v1.0 exists only in the local repository.
+
+## Release 1.1: strip mask (deferred)
+
+The strip mask ECO on the 1.0 final database was deferred behind the reset repair and is not released. Its scripts
+and patch stay in the tree, outside `make signoff` and CI: `eco/strip_mask.patch`, `flow/mask.mk`,
+`flow/mask_eco.tcl`, `flow/mask_route.tcl`, `scripts/eco_cones` and `signoff/csc_reduction_mask*.toml`. They run at
+commit b3cff2d, where `make mask-signoff` starts from the 1.0 database. No ECO database got through the route stage's
+antenna repair in trials 1 to 18 (*Strip mask ECO*). The specification and review rows of the strip mask (*Release
+1.1: strip mask*, review rows E1 to E8) stay as written for that release.
 
 ## Status of release 1.0
 
-**Signed off.** `make signoff` of run D, with the flow of commit bd37585, ended on **SIGNOFF PASS csc_reduction: 29
+Release 1.0 is built from commit 6e3a72f (tag v1.0); this branch builds release 1.0.1. **Signed off.** `make
+signoff` of run D, with the flow of commit bd37585, ended on **SIGNOFF PASS csc_reduction: 29
 passed** (not applicable: frozen, rebuilt, levels, faults, record), and the project's own checks passed on the same
 database. `signoff/pending` holds no row. The figures below come from run D of the run record *Closure of the open
 sign-off items*; `runs/runs.csv` lists every run and `runs/signoff.csv` holds the recorded sign-off figures.
@@ -140,38 +139,40 @@ Open:
 
 ## Targets and results
 
-Measured at the slow corner (ss, 1.60 V, 100 C, 5% derates) with parasitics extracted from the final layout unless
-stated, all in run D (flow of commit bd37585), except the event cycles, which come from the bench's workload run at
-commit 32c1926. Figures that rest on the typical-only SRAM views (power, SRAM read and write paths, the macros' share of
-the drop) are estimates.
+Release 1.0.1, run E. Measured at the slow corner (ss, 1.60 V, 100 C, 5% derates) with parasitics extracted from the
+final layout unless stated. Figures that rest on the typical-only SRAM views (power, SRAM read and write paths, the
+macros' share of the drop) are estimates. Release 1.0's figures (run D) are in *Closure of the open sign-off items*
+and in `runs/signoff.csv` of commit 6e3a72f.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 40,000 (ceiling 80,000) | 41,380 synthesized, 41,372 in the sign-off count | run D sign-off |
-| Die | 2,740 x 2,280 um (6,247,200 um2, locked goal) | 2,740 x 2,280 um | run D sign-off (goals) |
-| Utilization | 44% at the floorplan | 44.0% at the floorplan, 45.3% of the core less the keep-out at the end | floorplan log, `make check-utilization` |
-| Event cycles per strip | at most 15.0 | 14.97 (359.26 cycles between trailers at 24 strips, against the lanes' 359.29) | bench `test=workload` at commit 32c1926 (*Sustained rate of the workload*) |
-| Road association | at most 14 cycles | 11 | run D sign-off (bench) |
-| Setup slack, func | no negative slack | +0.375 ns (ss), +3.906 ns (tt), +5.159 ns (ff) | run D sign-off |
-| Hold slack, func | no negative slack | +0.312 ns (ss), +0.160 ns (tt), +0.098 ns (ff), all on the removal check of one reset synchronizer | run D sign-off |
-| Setup and hold slack, shift | no negative slack | setup +15.012 ns (ss), hold +0.436 (ss), +0.188 (tt), +0.052 ns (ff) | run D sign-off |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.238 ns, 0.573 ns | run D `make check-clock` |
-| Gate arrival from the pin | 2.0 ns | 0.669 to 0.689 ns | run D `make check-clock` |
-| Gated share of clk_core flops | at least 85% | 89.0% | run D `make check-gating` |
-| Other domains insertion, skew | 3.5 ns, 0.8 ns | clk_smp 3.096, 0.563 ns; clk_lnk 1.761, 0.258 ns; clk_ring 2.169, 0.181 ns | run D `make check-clock` |
-| Clock-pin slew at tt | 150 ps | 131.75 ps, 0 of 12,445 pins over | run D sign-off (clocks) |
-| Slew, capacitance, fanout | library and SDC limits | 0 pins over; worst slew 0.81 ns at ss on an SRAM address pin | run D sign-off (electrical) |
-| Static IR drop | 3% per rail | 0.22% (3.97 mV) on VDD, 0.21% on VSS, estimate | run D sign-off |
-| Power (typical, workload) | none | 79.6 mW, about 47.5 mW of it in the SRAMs (40 mW the 5 mW per SRAM that the analysis assumes), estimate | run D sign-off |
-| DRC, LVS, antennas | none | 0, clean, 0 | run D sign-off |
-| Scan | eight chains at 25 MHz | 8 chains of 1,491 to 1,859 flops, 21 lockup latches, shift passes | run D `make scan-shift` |
+| Cells | about 40,000 (ceiling 80,000) | 41,963 synthesized, 39,766 logic cells and 12,403 registers in the sign-off count | run E sign-off |
+| Die | 2,740 x 2,280 um (6,247,200 um2, locked goal) | 2,740 x 2,280 um | run E sign-off (goals) |
+| Utilization | 44% at the floorplan | 45.3% of the core less the keep-out at the end | run E `make check-utilization` |
+| Event cycles per strip | at most 15.0 | 14.97 (359.26 cycles between trailers at 24 strips, against the lanes' 359.29) | run E sign-off (bench `test=workload`) |
+| Road association | at most 14 cycles | 11 | run E sign-off (bench) |
+| Setup slack, func | no negative slack | +0.268 ns (ss), +3.780 ns (tt), +5.059 ns (ff) | run E sign-off |
+| Hold slack, func | no negative slack | +0.464 ns (ss), +0.184 ns (tt), +0.093 ns (ff) | run E sign-off |
+| Setup and hold slack, shift | no negative slack | setup +15.078 ns (ss), hold +0.502 (ss), +0.184 (tt), +0.093 ns (ff) | run E sign-off |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.104 ns, 0.481 ns | run E `make check-clock` |
+| Gate arrival from the pin | 2.0 ns | 0.659 to 0.677 ns | run E `make check-clock` |
+| Gated share of clk_core flops | at least 85% | 89.0% | run E `make check-gating` |
+| Other domains insertion, skew | 3.5 ns, 0.8 ns | clk_smp 3.068, 0.577 ns; clk_lnk 1.837, 0.178 ns; clk_ring 2.312, 0.277 ns | run E `make check-clock` |
+| Clock-pin slew at tt | 150 ps | 128.85 ps, 0 of 12,423 pins over | run E sign-off (clocks) |
+| Slew, capacitance, fanout | library and SDC limits | 0 pins over; worst slew 0.81 ns at ss on an SRAM address pin | run E sign-off (electrical) |
+| Static IR drop | 3% per rail | 0.22% (3.97 mV) on VDD, 0.21% on VSS, estimate | run E sign-off |
+| Power (typical, workload) | none | 97.3 mW with the sustained workload of 40 events (run D read 79.6 mW on 14 shorter events), about 51.0 mW of it in the SRAMs, estimate | run E sign-off |
+| DRC, LVS, antennas | none | 0, clean, 0 | run E sign-off |
+| Scan | eight chains at 25 MHz | 8 chains of 1,494 to 1,832 flops, 20 lockup latches, shift passes | run E `make scan-shift` |
+| Reset sources | no clock-edge path through a clear arc | 3,421 clear and set pins, driven only from reset pins, `test_mode`, ties and reset synchronizers | run E `make check-resets` |
 
 ## RTL
 
-The RTL was frozen at commit 6b49c7d (`rtl/` of commit 0929df7) and changed once since, at commit 0a85c42: the trigger
-record queue into clk_core holds eight entries instead of two, because the bench run `triggers` failed with two (run
-record *Closure of the open sign-off items*). An RTL change needs a reason from a report, a review or a failing test,
-and the die stays 2,740 x 2,280 um.
+The RTL was frozen at commit 6b49c7d (`rtl/` of commit 0929df7) and changed twice since: at commit 0a85c42 the trigger
+record queue into clk_core gained eight entries instead of two, because the bench run `triggers` failed with two (run
+record *Closure of the open sign-off items*), and at commits e512a78 and eaf5ee9 the crossings were repaired for resets
+of one domain alone (run record *Reset repair at the crossings*). An RTL change needs a reason from a report, a review
+or a failing test, and the die stays 2,740 x 2,280 um.
 
 ## Using the repository
 
@@ -181,14 +182,11 @@ OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make mask-source mask-synth` | the patched copy of the sources for release 1.1, with its cases, and its synthesis with the 1.0 script |
-| `make mask-eco mask-handoff` | the strip mask ECO on the 1.0 final database, then fill, GDS and the hand-off views, under `build/mask/` |
-| `make mask-signoff` | the ECO's sign-off run and the project's checks on its final database; `make signoff` runs it after those of 1.0 |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation, the flow through global placement with its checks, `signoff run --early` on the placed database, and the lock, design, bench and mutant checks and the four-state simulation of the release 1.1 copy |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-state simulation and its failure on an unreset flop, the flow through global placement with its checks (the reset-source check and its failure among them), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid and placement, a database in `build/<stage>/` after each stage |
 | `make scan clock route eco finish` | scan stitching and port buffers, the clk_core trunk and trees, routing with antenna repair, the timing ECO on extracted parasitics, fill and GDS |
 | `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF for each corner and the SDC of both modes |
-| `make check-backend` | the project's own checks of the final database: scan shift, clock tree, gated share, utilization and the hand-off views, each also seen failing on a spoiled input |
+| `make check-backend` | the project's own checks of the final database: scan shift, clock tree, gated share, utilization, the hand-off views and the reset sources, each also seen failing on a spoiled input |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, the whole sign-off run, which records its figures in `runs/signoff.csv`, and the project's own checks; both parts run to their end |
 | `signoff run signoff/csc_reduction.toml -D stage=place --only crossings` | one group of sign-off checks on an earlier stage's database, while working |
 
