@@ -64,3 +64,6 @@ mask edit trial 13 (removed cells deleted at once; every wire but the trunks' ta
 "mask trial 16 (3146 diodes on the global routes before the detailed route; 24118 violations after six iterations, stopped)",mask_eco,24,,,,,,0,24118,strip_mask_eco.rst
 "mask trial 17 (route pass of 04f76b3 by hand at 7 threads: clean after 25 iterations, then 1485 diodes and a whole new route, 27131 violations after two iterations, ended with the session)",mask_eco,24,,,,,,0,27131,strip_mask_eco.rst
 "mask trial 18 (4930 diodes of 1.0 out and 5514 in on the global routes; 92370 then 65851 violations, stopped and reverted)",mask_eco,24,,,,,,0,65851,strip_mask_eco.rst
+run E place (reset repair RTL of eaf5ee9; 1.0 flow scripts; empty build folder),place,24,41963,,-0.234,-0.458,0.222,,,reset_repair.rst
+run E route (global route -10.404 ns before the stage's repair; 47095 violations to 0; 4318 diodes),route,24,41963,,-0.031,-0.048,0.110,0,0,reset_repair.rst
+"sign-off run E (make signoff at aec7526: SIGNOFF PASS, 29 checks; clock-pin slew 128.85 ps at tt; clk_core 3.104 / 0.481 ns)",signoff,24,42107,706822,0.268,0,0.093,,0,reset_repair.rst
