@@ -307,11 +307,12 @@ Mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. Each inverts or sticks one
 bit of the RTL or drops a reset, and it is caught when some run fails or hangs. You run it with::
 
-    signoff run signoff/csc_reduction.toml --only mutants --out build/mutants -j 2
+    signoff run signoff/csc_reduction.toml --only bench,mutants --out build/signoff/mut -j 4
 
 The verdict of each mutant, and a ``.cmd`` file that repeats its last run, are under ``mutants/`` in the output
 folder. The cases added for mutants that had survived were aimed with the mutated line in view, but every value that
-they check comes from the specification. The check takes about 12 minutes with two threads, and 9 with four.
+they check comes from the specification. The mutant check takes about 7 minutes with four threads, after 2 to 3
+minutes for the bench. The figures below are from the run at commit e0b4f25:
 
 .. list-table::
    :header-rows: 1
@@ -323,19 +324,22 @@ they check comes from the specification. The check takes about 12 minutes with t
      - Proved equivalent and replaced
    * - all modules
      - 26 of 30
-     - 30 of 30
+     - 28 of 30
      - 1
    * - control logic
      - 14 of 20
-     - 15 of 20
+     - 16 of 20
      - 1
 
-The queue of eight trigger records added mutant 103 to the control draw. Mutant 96 (bit 27 of the ``DROPPED``
-increment inverted) survived while the ``busy`` run read ``DROPPED`` only after its second drop. The count then reads
-0x0800_0001 after one drop and 2 after two, so the run now reads it after each drop and catches it.
+The check simulates the RTL as Yosys reads it, which drops the RTL's assertions, so only a run of the bench can
+catch a mutant, and the bench sees only the ports. Mutant 95 (bit 27 of the ``DROPPED`` increment inverted) shows
+why the ``busy`` run reads ``DROPPED`` after each drop. The count then reads 0x0800_0001 after one drop and 2 after
+two, so a read after the second drop alone misses it.
 
-The five control mutants that survive change no output of the block in any run, for the reasons below. The
-check's equivalence proof did not decide them within its time limit, so they stay counted as survivors.
+The six mutants that survive change no output of the block in any run, for the reasons below. The check's
+equivalence proof did not decide them within its time limit, so they stay counted as survivors. Each reason is an
+argument, not a proof. Mutants 3 and 23 are new in the draw, since the RTL changes that repaired the resets at the
+crossings changed the text of both lines.
 
 .. list-table::
    :header-rows: 1
@@ -344,35 +348,51 @@ check's equivalence proof did not decide them within its time limit, so they sta
    * - Place
      - Change
      - Why no output changes
-   * - 99, ``lane_capture.sv``, ``position`` (layer 1)
+   * - 3, ``output_fifo.sv``, ``write_pointer_lnk``
+     - bit 8 of the value held while ``core_steady`` is low inverted, so the link side holds 256 instead of 0 while
+       it waits after a reset of the link crossing
+     - The pointer is read only by the fetch test, which runs in normal mode while ``core_alive`` (``far_open`` of the
+       link crossing) is high. The first edge that sees ``core_alive`` low puts the framer in flush mode, and flush mode
+       ends only on an edge on which ``core_steady`` is high. That same edge loads the pointer from its synchronizer.
+       From then on ``core_steady`` equals ``core_alive``, because its four-edge history stays full while ``core_alive``
+       stays high, so every edge in normal mode loads the pointer from the synchronizer again. The edge that sees
+       ``core_alive`` low loads the held value, but it also starts flush mode. So the held value is never read, and
+       since the pointer's next value never depends on its own, no other register sees it. After ``rst_lnk_n`` the
+       framer leaves reset in normal mode with ``core_alive`` low, so it enters flush mode before it can fetch, and in
+       test mode ``core_steady`` is held high. In a trial outside the repository, a Yosys induction over ``output_fifo``
+       with the top's link crossing logic, free inputs and both clocks joined into one showed that the pointer is never
+       read without such a load on the edge before. That covers the link side alone, so the row stays an argument.
+   * - 23, ``event_controller.sv``, ``layer_enable``
+     - the event, lane and packer terms of every layer enable stuck at 1, so the six layer gates stay open from the
+       first ``clk_core`` edge after reset
+     - The enables drive only the six layer gates and the register file's pedestal strobe. The gate rules
+       (*Units and their connections*, *Controller and gates*) keep a region's clock running whenever its lane
+       crossing holds an entry, from an event's start until the linker has its list, while the packer reads, while
+       a pedestal write waits and while the lane crossing is closed. The extra edges fall outside those cycles,
+       where the region's flops hold their values or copy values that nothing reads before the next start has
+       opened the gate again. A pending pedestal write reaches its layer one cycle sooner. Its ring answer does
+       not wait for it, the next frame cannot bring another write to the register file that soon, and the
+       interface leaves free between which two samples of an event such a write lands. What changes is the power
+       of an idle block. A bench check of the enables would have to read them inside the design, and the
+       sign-off's design check fails a bench that reaches into ``dut``, so the enables are not checked.
+   * - 98, ``lane_capture.sv``, ``position`` (layer 1)
      - bit 2 of the next lane position inverted while the lane receives (and toggling while it is idle)
      - From 1 at the start the position runs 1, 6, 3, 0, 5, 2, 7, then 12, 9, 14, 11, 8, 13, 10, 15, and so on. So
        each group of eight values is visited in another order, but every value 8k + 7 is still reached in cycle
        8k + 7 after the start. The last position, ``STRIPS`` x 8 - 1, is such a value for every ``STRIPS``. The
        position is read only to end the event, and ``lane_start`` loads it with 1, so the idle toggling is lost.
-   * - 102, ``ring_node.sv``, ``parse_clean``
+   * - 101, ``ring_node.sv``, ``parse_clean``
      - the next value of the flag inverted, so it takes the inverse of the idle state at byte 1 and toggles in
        every later cycle
      - The flag is read only in the test that issues the request, at byte 3 of a read or byte 7 of a write.
        The byte index counts only consecutive frame bytes and restarts at 0 after a gap, so these bytes always come
        2 and 6 cycles after the byte 1 that loaded the flag, when it holds the right value again.
-   * - 103, ``event_controller.sv``, ``record_write``
-     - bit 3 of the trigger record write pointer inverted
-     - Bit 3 does not address the queue. It only enters the Gray pointer that clk_core compares with its read
-       pointer, which is then off by 8 after every odd number of starts. With no record waiting the core sees
-       one, which changes nothing, because a grant also needs a start pending on all six lanes. That start crosses
-       in the same lane cycle as the record, through a synchronizer of the same depth and at least one
-       more register, so it never arrives first. With exactly eight records waiting after an odd number of starts
-       the core sees none, and the grant stalls. The streams of the ``triggers`` run (6 to 9 starts in consecutive
-       cycles, 9 from idle lanes) do not reach it. Such streams left at most five records waiting, in a trial
-       outside this bench that watched the queue pointers, so eight is not expected from any input that the
-       specification allows, but that is not proved.
-   * - 104, ``readout_packer.sv``, ``issue_step`` (reader 1)
+   * - 102, ``readout_packer.sv``, ``issue_step`` (reader 1)
      - also loaded in walk cycles without a read
      - The extra loads write the current step, which is the step of every read of that walk. The step changes only
        after the walk ends, through the request and the five stages of the run calculation, by which time every
        read of the walk has passed into the return pipeline with its own step.
-   * - 106, ``output_fifo.sv``, ``mode``
+   * - 104, ``output_fifo.sv``, ``mode``
      - flush mode ends with a read in flight
      - Flush mode starts on the first ``clk_lnk`` edge that sees the crossing reset, and issues no read after that
        except the second header word of a broken event, which waits for an empty pipeline and lands before
@@ -397,6 +417,8 @@ What is not covered
 * ``EVENTS`` is not compared after a link reset, since a repeated event may count twice. After a core reset it may
   count the damaged event or not.
 * A core reset while the lanes carry an event is tested once, and that event is only required not to reach the link.
+* The regional gate enables are not checked, since the bench reads only the ports. With every layer gate held
+  open (mutant 23) the runs pass unchanged.
 * Each run uses one ``clk_core`` period. Clock phases are fixed, so some edge orderings between domains never occur.
 
 Release 1.1: strip mask
