@@ -43,6 +43,10 @@ Closed:
   1 h 37 min on 8 threads). `make signoff` at commit aec7526 on that database ended on **SIGNOFF PASS csc_reduction: 29
   passed** (not applicable: frozen, rebuilt, levels, faults, record; the run wrote its figures to `runs/signoff.csv`), with the
   project's checks passing.
+* Mutants: the sign-off command's mutant check passes on the repaired RTL, catching 28 of 30 over all modules and 16
+  of 20 in control logic (run at e0b4f25). The six survivors are argued at the ports in *Verification of
+  csc_reduction*; two of them (the link side's held write pointer and the layer gate enables) are new with the
+  repair, and each argument is an argument, not a proof.
 * The project's own checks on run E's final database: scan shift through all eight chains, the clock check, gated
   share (89.0%), utilization (45.3%), the hand-off views, the reset sources and the four-state simulation, each also
   seen failing on its spoiled input.
