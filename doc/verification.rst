@@ -57,7 +57,9 @@ The bench reads them with ``$readmemh``.
      - ``STRIPS``, the event count, then eight words per event: trigger number, bunch tag, settings block, idle cycles
        before the start, lane cycles sent, flags (1 pulse ``rst_smp_n`` after the event, 2 expect a drop, 4 start even
        while ``ttc_busy`` is high, 8 start in the phase class held in bits 15:8, 16 start in the first cycle after
-       ``ttc_busy`` falls, 32 part of a stream), offset into the lanes file, offset into the expect file.
+       ``ttc_busy`` falls, 32 part of a stream, 128 sent by a reset sweep of the run), offset into the lanes file,
+       offset into the expect file. With flag 1, bits 27:16 can hold the fall of ``rst_smp_n`` in hundredths of a
+       ``clk_smp`` cycle after the start.
    * - ``RUN.lanes.hex``
      - One line per lane cycle: valid bits 77:72, samples 71:0. A missing sample carries noise, which the block must
        store as 0.
@@ -141,7 +143,14 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
        started the event in the first cycle after the pin rose. The block ignored it, since its lanes leave reset
        through a synchronizer, and the specification was settled on the fall of ``ttc_busy`` as the end of the
        reset for the lanes.
-     - 204 us
+
+       Then 26 groups of starts, each followed by ``rst_smp_n`` low for 2 ``clk_smp`` cycles: a single start from
+       idle lanes with the fall 0.1 to 2.4 cycles after it, a start that cuts an event in progress with the fall 0.1
+       to 1.7 cycles after it, and three starts one cycle apart with the fall 0.1 to 3.25 cycles after the third.
+       The groups begin in different phase classes (see ``triggers``). Every start taken before the reset must leave
+       as a cut event (three words, header bit 27, trailer status 1) within 400 ``clk_smp`` cycles, or be counted in
+       ``DROPPED``.
+     - 483 us
    * - ``reset_core``
      - ``rst_core_n`` asserted 0.3 ns before a ``clk_lnk`` edge while the link is in mid-event, with ``link_ready``
        at 30% so that events queue. The event on the link must be finished with zeros and a trailer of status 2. The
@@ -151,7 +160,19 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
        that starts in the first ``clk_ring`` cycle after it may be answered or refused as not ready, and the next
        read must be answered. A ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls must
        start an event with the reset settings, then the settings are written again.
-     - 374 us
+
+       Then three sweeps of short core resets. Reads of ``ID`` and ``WINDOW`` (written to 9 before each read) meet
+       ``rst_core_n`` low for 5, 40 or 200 ns, falling 3.05 to 4.4 and 12.05 to 13.4 ``clk_ring`` cycles after the
+       edge that samples byte 0, and once at 2.5 and at 15. Each must come back with byte 1 at 0x60 and data 0, or
+       at 0x40 with a value that the register held before or after the reset. In six flush rounds the trailer of an
+       event is held on ``link_data`` by ``link_ready`` low, with a one-segment event in the output FIFO behind it,
+       and ``rst_core_n`` is low for 10 to 150 ns, with ``link_ready`` rising 0 to 5 us after the release. The
+       trailer must move, and the event behind it must not start on the link more than 4 ``clk_lnk`` cycles after
+       the reset. In 36 pulse rounds an event meets ``rst_core_n`` low for 0.3 to 60 ``clk_core`` cycles, falling
+       at a point that steps by 5 ``clk_smp`` cycles through the lanes, so that the points meet every lane cycle
+       modulo 32, and four more while it is packed and sent. The next event must come out whole, and no assertion
+       of the RTL may fire.
+     - 1,250 us
    * - ``reset_link``
      - Four events waiting behind ``link_ready`` low, one of them partly sent, then ``rst_lnk_n`` with ``link_ready``
        high at the release. Then resets three cycles after a trailer and in mid-event while events flow. No event
@@ -232,7 +253,7 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
        the trigger numbers of its seventh and eighth starts.
      - 2,511 us
 
-The sim times are those at 24 strips. The first eleven runs together take 4 to 6 s of wall time in Verilator,
+The sim times are those at 24 strips. The first eleven runs together take 5 to 8 s of wall time in Verilator,
 depending on the load of the machine, and ``triggers`` 5 to 6 s in the sign-off command's build.
 
 Resets
@@ -253,11 +274,13 @@ first cycle after the reset ends, as *Interface of csc_reduction*, *Resets*, def
    * - ``rst_smp_n``
      - ``reset_smp``
      - in time sample 2 and in the last time sample of an event, each while the event before it is still in the
-       block
+       block, and 0.1 to 3.25 cycles after a start, from idle lanes, in mid-event and behind two more starts
      - ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls starts an event
    * - ``rst_core_n``
      - ``reset_core``
-     - with the link in mid-event, a further event waiting with ``link_ready`` at 30%, and an event on the lanes
+     - with the link in mid-event, a further event waiting with ``link_ready`` at 30%, and an event on the lanes.
+       Then 0.3 to 60 ``clk_core`` cycles long at many points of an event, during ring reads, and with a trailer held
+       on the link and an event behind it
      - ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls starts an event. A ring read
        that starts in the first ``clk_ring`` cycle after the release may be refused as not ready, since the ring
        port shows no end of a core reset, and the next read must be answered.
@@ -385,8 +408,11 @@ What is not covered
 * A ``DROPPED`` write in the cycle of a drop, and a register written while an event uses it, are not exercised,
   because their order is free.
 * ``EVENTS`` is not compared after a link reset, since a repeated event may count twice. After a core reset it may
-  count the damaged event or not.
-* A core reset while the lanes carry an event is tested once, and that event is only required not to reach the link.
+  count the events held at the reset whose trailer left after it, or not.
+* An event that a core reset cuts on the lanes, or that the reset catches before it reaches the link, is only
+  required not to reach the link.
+* The flush rounds allow the event behind the held trailer to start on the link within 4 ``clk_lnk`` cycles of the
+  reset, as for every event held at a core reset, since the link side sees the reset through a synchronizer.
 * Each run uses one ``clk_core`` period. Clock phases are fixed, so some edge orderings between domains never occur.
 
 Release 1.1: strip mask

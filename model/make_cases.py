@@ -25,6 +25,14 @@ ALIGN_SHIFT = 8
 PHASE_CLASSES = 16
 STREAM_POOL = 16
 
+# A FLAG_RESET_SMP case with this field set has rst_smp_n fall that many hundredths of a clk_smp cycle after its start
+RESET_DELAY_SHIFT = 16
+FLAG_SWEEP = 0x80
+
+# Cases of the reset_core sweeps, whose timing the bench holds
+CORE_FLUSH_ROUNDS = 6
+CORE_PULSE_ROUNDS = 36
+
 EVENT_FIELDS = 8
 NO_EXPECT = 0xFFFFFFFF
 PULSE_SHAPE = (0.05, 0.35, 0.8, 1.0, 0.85, 0.6, 0.35, 0.15)
@@ -262,10 +270,35 @@ def run_reset_smp(strips):
     run.add(random_event(run, block, 1), block, cycles=whole - 3, flags=FLAG_RESET_SMP, note="rst_smp_n in the last time sample")
     run.add(random_event(run, block, 2), block, gap=40, note="samples after reset ignored")
     run.add(random_event(run, block, 1), block)
+
+    # Starts with rst_smp_n close behind the last one: alone from idle lanes, cutting an event in progress, and
+    # three one cycle apart
+    def quiet_case(cycles, flags, note=""):
+        event = run.new_event()
+        baseline(run, event, settings)
+        run.add(event, block, cycles=cycles, flags=flags, note=note)
+
+    def reset_after(delay):
+        return FLAG_RESET_SMP | (round(delay * 100) << RESET_DELAY_SHIFT)
+
+    group = 0
+    for delay in (0.1, 0.25, 0.4, 0.55, 0.7, 0.85, 1.15, 1.3, 1.45, 1.6, 1.7, 2.4):
+        quiet_case(1, reset_after(delay) | FLAG_ALIGN | ((group * 5 % PHASE_CLASSES) << ALIGN_SHIFT),
+                   f"start alone, rst_smp_n {delay} cycles after it")
+        group += 1
+    for delay in (0.1, 0.35, 0.6, 0.85, 1.15, 1.45, 1.7):
+        quiet_case(whole // 2, FLAG_ALIGN | ((group * 5 % PHASE_CLASSES) << ALIGN_SHIFT), "cut by the next start")
+        quiet_case(1, reset_after(delay) | FLAG_FORCE, f"start in mid-event, rst_smp_n {delay} cycles after it")
+        group += 1
+    for delay in (0.1, 0.6, 1.15, 1.7, 2.25, 2.75, 3.25):
+        quiet_case(1, FLAG_ALIGN | ((group * 5 % PHASE_CLASSES) << ALIGN_SHIFT), "first of three starts")
+        quiet_case(1, FLAG_FORCE)
+        quiet_case(1, reset_after(delay) | FLAG_FORCE, f"third start, rst_smp_n {delay} cycles after it")
+        group += 1
     return run
 
 
-def run_reset_core(strips):
+def reset_core_cases(strips):
     run = Run("reset_core", strips, 303)
     settings = Settings(strips)
     random_pedestals(run, settings)
@@ -278,6 +311,21 @@ def run_reset_core(strips):
     run.add(random_event(run, 0, 2), 0)
     run.add(random_event(run, block, 2), block, gap=8, note="settings written again")
     run.add(random_event(run, block, 1), block)
+    return run
+
+
+def run_reset_core(strips):
+    run = reset_core_cases(strips)
+
+    # An event held on the link by its trailer with the next one behind it, in each flush round
+    for index in range(CORE_FLUSH_ROUNDS):
+        run.add(random_event(run, 0, 1), 0, flags=FLAG_SWEEP, note="trailer held on the link at rst_core_n")
+        run.add(random_event(run, 0, 1), 0, flags=FLAG_SWEEP, note="behind it in the output FIFO, lost")
+
+    # An event hit by a short rst_core_n, then one that must come out whole, in each pulse round
+    for index in range(CORE_PULSE_ROUNDS):
+        run.add(random_event(run, 0, 2), 0, flags=FLAG_SWEEP, note="rst_core_n pulse during it")
+        run.add(random_event(run, 0, 1 + index % 2), 0, flags=FLAG_SWEEP, note="after the pulse")
     return run
 
 

@@ -33,6 +33,10 @@ module csc_reduction_tb;
   localparam int PHASE_CLASSES = 16;
   localparam longint SMP_PS = 24950;
 
+  // Delay of rst_smp_n after a start, in hundredths of a clk_smp cycle, and cases that the reset sweeps send
+  localparam int RESET_DELAY_SHIFT = 16;
+  localparam int FLAG_SWEEP = 128;
+
   localparam int CASE_WAITING = 0;
   localparam int CASE_IN_FLIGHT = 1;
   localparam int CASE_DONE = 2;
@@ -456,6 +460,74 @@ module csc_reduction_tb;
     lane_free = 1'b1;
   endtask
 
+  function automatic int in_flight();
+    int count;
+    count = 0;
+    for (int i = 0; i < case_count; i++)
+      if (case_state[i] == CASE_IN_FLIGHT)
+        count++;
+    return count;
+  endfunction
+
+  // Every start taken before rst_smp_n must leave as a cut event or be counted in DROPPED
+  localparam int CUT_SETTLE_CYCLES = 400;
+  int reset_drops = 0;
+
+  task automatic reset_smp_behind_start(input int index);
+    real delay;
+    real fall;
+    int waited;
+    int missing;
+    logic [7:0] status;
+    logic [31:0] count;
+    delay = real'((case_flags[index] >> RESET_DELAY_SHIFT) & 12'hFFF) / 100.0;
+    fall = case_start_time[index] + delay * smp_period;
+    busy_check_paused = 1'b1;
+
+    // Hold rst_smp_n low for 2 clk_smp cycles while the lanes idle
+    fork
+      begin
+        #(fall - $realtime);
+        smp_reset_time = $realtime;
+        rst_smp_n = 1'b0;
+        #(2.0 * smp_period);
+        rst_smp_n = 1'b1;
+      end
+      while ($realtime < fall + 2.0 * smp_period)
+        lane_idle_cycle();
+    join
+    $display("%0.3f us: rst_smp_n low for 2 clk_smp cycles from %0.2f cycles after the start of case %0d",
+             $realtime / 1000.0, delay, index);
+
+    // Wait for the cut events
+    waited = 0;
+    while (in_flight() > 0 && waited < CUT_SETTLE_CYCLES) begin
+      lane_idle_cycle();
+      waited++;
+    end
+
+    // Compare the starts still missing with the rise of DROPPED
+    ring_access(1'b0, REG_DROPPED, 32'h0, status, count);
+    missing = in_flight();
+    if (status[5:4] != 2'b00) begin
+      fail($sformatf("read of DROPPED answered with status %02h", status));
+    end else if (int'(count) - reset_drops != missing) begin
+      for (int i = 0; i < case_count; i++)
+        if (case_state[i] == CASE_IN_FLIGHT)
+          fail($sformatf("trigger %06h, started %0.2f clk_smp cycles before rst_smp_n fell, never left the link, and DROPPED rose by %0d",
+                          case_trigger[i], (fall - case_start_time[i]) / smp_period, int'(count) - reset_drops));
+    end else if (missing > 0) begin
+      $display("%0.3f us: %0d starts before rst_smp_n counted in DROPPED", $realtime / 1000.0, missing);
+    end
+    if (status[5:4] == 2'b00)
+      reset_drops = int'(count);
+    for (int i = 0; i < case_count; i++)
+      if (case_state[i] == CASE_IN_FLIGHT)
+        mark_dropped(i);
+    busy_change_time = $realtime;
+    busy_check_paused = 1'b0;
+  endtask
+
   // Send lane cycles until the start falls in its phase class with the slots drained. After a cut event the
   // cycles lengthen that event, which is cut in any case.
   bit strict_busy = 1'b0;
@@ -484,9 +556,15 @@ module csc_reduction_tb;
     end
   endtask
 
+  bit sweep_running = 1'b0;
+
   task automatic send_case(input int index);
     logic [79:0] line;
     int waited;
+
+    // Leave the cases of a reset sweep to the sweep
+    if ((case_flags[index] & FLAG_SWEEP) && !sweep_running)
+      return;
 
     if (case_block[index] != current_block)
       apply_settings(case_block[index]);
@@ -553,16 +631,21 @@ module csc_reduction_tb;
     if (case_flags[index] & FLAG_RESET_SMP) begin
       lane_next_cycle();
       lane_idle_values();
-      pulse_smp_reset(5);
-      $display("%0.3f us: rst_smp_n pulsed after %0d cycles of case %0d", $realtime / 1000.0, case_cycles[index], index);
+      if ((case_flags[index] >> RESET_DELAY_SHIFT) & 12'hFFF) begin
+        reset_smp_behind_start(index);
+      end else begin
+        pulse_smp_reset(5);
+        $display("%0.3f us: rst_smp_n pulsed after %0d cycles of case %0d", $realtime / 1000.0, case_cycles[index], index);
+      end
     end
   endtask
 
   task automatic send_cases(input int first, input int last);
     for (int index = first; index <= last; index++) begin
       send_case(index);
-      $display("%0.3f us: case %0d sent, trigger %06h, %0d lane cycles", $realtime / 1000.0, index, case_trigger[index],
-               case_cycles[index]);
+      if (!(case_flags[index] & FLAG_SWEEP))
+        $display("%0.3f us: case %0d sent, trigger %06h, %0d lane cycles", $realtime / 1000.0, index, case_trigger[index],
+                 case_cycles[index]);
     end
     lane_next_cycle();
     lane_idle_values();
@@ -1216,6 +1299,7 @@ module csc_reduction_tb;
     ready_percent = 100;
     send_cases(0, case_count - 1);
     final_checks(1'b1);
+    reg_read(REG_DROPPED, 32'(reset_drops), "DROPPED");
   endtask
 
   // Accept EVENTS with or without the damaged event, whose trailer the link side makes after the reset
@@ -1225,6 +1309,258 @@ module csc_reduction_tb;
     ring_access(1'b0, REG_EVENTS, 32'h0, status, result);
     if (status[5:4] != 2'b00 || (result != 32'(events_since_core_reset) && result != 32'(events_since_core_reset - damaged_count)))
       fail($sformatf("EVENTS reads %08h after rst_core_n, %0d events left the link since", result, events_since_core_reset));
+  endtask
+
+  // Core reset sweeps
+
+  localparam int READ_POINTS = 14;
+  localparam int READ_WIDTHS = 3;
+  localparam int FLUSH_ROUNDS = 6;
+  localparam int PULSE_ROUNDS = 36;
+  localparam int FLUSH_COMMIT_CYCLES = 240;
+
+  // A read issues its request at byte 3 and takes the answer 14 clk_ring cycles after byte 0, so rst_core_n falls
+  // between those, in clk_ring cycles after the edge that samples byte 0, and once before and once after
+  real read_reset_fall [READ_POINTS] = '{2.5, 3.05, 3.3, 3.55, 3.8, 4.1, 4.4, 12.05, 12.3, 12.55, 12.8, 13.1, 13.4,
+                                         15.0};
+  real read_reset_ns [READ_WIDTHS] = '{5.0, 40.0, 200.0};
+
+  // Reset width and the wait from its release to link_ready, in ns
+  real flush_reset_ns [FLUSH_ROUNDS] = '{10.0, 150.0, 35.0, 80.0, 120.0, 60.0};
+  real flush_ready_ns [FLUSH_ROUNDS] = '{0.0, 5000.0, 300.0, 1200.0, 40.0, 2500.0};
+
+  // Falls in clk_smp cycles after the start of an event. The first 32 rounds step by 5 cycles, so that they meet
+  // every lane cycle modulo 32, twice the depth of the lane crossing. The last four fall while the event is packed
+  // and sent.
+  function automatic real pulse_fall(input int round);
+    if (round < 32)
+      return 5.0 * round + 0.3 + 0.2 * (round % 4);
+    return 192.3 + 40.0 * (round - 31);
+  endfunction
+
+  // Widths from 0.3 to 60 clk_core cycles on a log scale, in an order unrelated to the falls
+  function automatic real pulse_width(input int round);
+    return 0.3 * 200.0 ** (real'((13 * round) % PULSE_ROUNDS) / real'(PULSE_ROUNDS - 1));
+  endfunction
+
+  real core_reset_time = -1.0;
+
+  // Take rst_core_n low for the given time, which loses every event held in the block
+  task automatic pulse_core_reset(input real width);
+    core_reset_lnk_cycle = lnk_cycle;
+    core_reset_time = $realtime;
+    rst_core_n = 1'b0;
+    core_epoch++;
+    for (int i = 0; i < case_count; i++)
+      if (case_state[i] == CASE_IN_FLIGHT)
+        case_state[i] = CASE_LOST;
+    slots_used = 0;
+    events_since_core_reset = 0;
+    #(width);
+    reset_shadow();
+    rst_core_n = 1'b1;
+    busy_change_time = $realtime + 8.0 * smp_period;
+  endtask
+
+  // Wait for the lanes to see the end of a core reset: ttc_busy rises within 12 clk_smp cycles of the release,
+  // unless the reset was too short to show, and falls
+  task automatic wait_core_reset_end();
+    int waited;
+    waited = 0;
+    while (ttc_busy !== 1'b1 && waited < 12) begin
+      lane_idle_cycle();
+      waited++;
+    end
+    waited = 0;
+    while (ttc_busy !== 1'b0) begin
+      lane_idle_cycle();
+      waited++;
+      if (waited > 100) begin
+        fail("ttc_busy stayed high for 100 clk_smp cycles after rst_core_n");
+        return;
+      end
+    end
+  endtask
+
+  // Write a register, sending the frame again while the core side still refuses it after a reset
+  task automatic write_when_ready(input logic [15:0] address, input logic [31:0] value, input string name);
+    logic [7:0] status;
+    logic [31:0] result;
+    for (int tries = 0; tries < 4; tries++) begin
+      ring_access(1'b1, address, value, status, result);
+      if (status[5:4] == 2'b00)
+        return;
+      repeat (10) ring_wait();
+    end
+    fail($sformatf("write of %s (%04h) answered with status %02h four times", name, address, status));
+  endtask
+
+  // A read that rst_core_n touches must come back not ready with data 0, or answered with a value that the
+  // register held, before or after the reset
+  task automatic read_under_core_reset(input logic [15:0] address, input string name, input logic [31:0] held,
+                                       input logic [31:0] cleared, input real fall, input real width,
+                                       inout int refused, inout int answered, inout int wrong);
+    logic [7:0] status;
+    logic [31:0] result;
+    int first;
+    real byte_zero;
+    string message;
+    set_frame(0, 8'd0, 8'h00, address, 32'h0);
+    ring_wait();
+    first = ring_in_total;
+    byte_zero = ring_edge_time + RING_PERIOD;
+    fork
+      ring_drive(1);
+      begin
+        #(byte_zero + fall * RING_PERIOD - $realtime);
+        pulse_core_reset(width);
+      end
+    join
+    ring_collect(first, 1);
+    status = reply_status(reply_slot(1));
+    result = reply_data(reply_slot(1));
+    if (status == 8'h60 && result == 32'h0)
+      refused++;
+    else if (status == 8'h40 && (result == held || result == cleared))
+      answered++;
+    else begin
+      message = $sformatf("read of %s with rst_core_n low for %0.0f ns from %0.2f clk_ring cycles after byte 0 answered %02h with %08h",
+                          name, width, fall, status, result);
+
+      // Report the first few as errors, so that the later sweeps still run
+      if (wrong < 4)
+        fail(message);
+      else
+        $display("%0.3f us: %s", $realtime / 1000.0, message);
+      wrong++;
+    end
+
+    // Let the core leave reset before the next access
+    wait_core_reset_end();
+    repeat (4) ring_wait();
+  endtask
+
+  task automatic read_sweep();
+    logic [31:0] id;
+    int refused;
+    int answered;
+    int wrong;
+    id = {24'hC5C000, 8'(STRIPS)};
+    refused = 0;
+    answered = 0;
+    wrong = 0;
+    for (int w = 0; w < READ_WIDTHS; w++) begin
+      for (int p = 0; p < READ_POINTS; p++) begin
+        read_under_core_reset(REG_ID, "ID", id, id, read_reset_fall[p], read_reset_ns[w], refused, answered, wrong);
+        write_when_ready(REG_WINDOW, 32'h0000_0009, "WINDOW");
+        read_under_core_reset(REG_WINDOW, "WINDOW", 32'h0000_0009, 32'(WINDOW_RESET), read_reset_fall[p],
+                              read_reset_ns[w], refused, answered, wrong);
+      end
+    end
+    $display("%0.3f us: %0d reads met rst_core_n, %0d answered not ready, %0d answered with data, %0d wrong",
+             $realtime / 1000.0, refused + answered + wrong, refused, answered, wrong);
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d reads that met rst_core_n came back answered with wrong data or status", wrong,
+                      refused + answered + wrong));
+  endtask
+
+  // Hold the trailer of one event on the link with the next event in the output FIFO behind it, reset the core,
+  // and raise link_ready later. The trailer moves and nothing follows it.
+  task automatic flush_round(input int held, input int round);
+    int behind;
+    behind = held + 1;
+    ready_percent = 0;
+    send_case(held);
+    send_case(behind);
+    repeat (FLUSH_COMMIT_CYCLES) lane_idle_cycle();
+
+    // Take words up to the trailer
+    ready_percent = 100;
+    forever begin
+      @(posedge lnk_clock);
+      #(LINK_DRIVE + 0.1);
+      if (rx_index >= 2 && rx_index == rx_length - 1)
+        break;
+    end
+    ready_percent = 0;
+    link_ready = 1'b0;
+    repeat (2) @(posedge lnk_clock);
+    if (rx_words[0][23:0] != case_trigger[held] || link_valid !== 1'b1 || link_data[31:28] != TAG_TRAILER
+        || link_data[23:0] != case_trigger[held])
+      fail($sformatf("flush round %0d: link_data holds %08h (valid %b), not the trailer of trigger %06h", round,
+                      link_data, link_valid, case_trigger[held]));
+
+    // Reset at a different phase of clk_lnk in each round
+    #(1.3 + 1.9 * round);
+    pulse_core_reset(flush_reset_ns[round]);
+    $display("%0.3f us: rst_core_n low for %0.0f ns behind the trailer of trigger %06h, trigger %06h in the output FIFO",
+             $realtime / 1000.0, flush_reset_ns[round], case_trigger[held], case_trigger[behind]);
+    #(flush_ready_ns[round]);
+    ready_percent = 100;
+
+    // Wait for the trailer, then long enough for anything behind it
+    repeat (200) lane_idle_cycle();
+    if (case_state[held] != CASE_DONE)
+      fail($sformatf("flush round %0d: the held trailer of trigger %06h never moved", round, case_trigger[held]));
+  endtask
+
+  // Pulse rst_core_n during one event, then send another, which must come out whole
+  task automatic pulse_round(input int hit, input int round);
+    drain("before a pulse round");
+    fork
+      send_case(hit);
+      begin
+        while (case_state[hit] == CASE_WAITING) begin
+          @(posedge smp_clock);
+          #(0.5);
+        end
+        #(case_start_time[hit] + pulse_fall(round) * smp_period - $realtime);
+        pulse_core_reset(pulse_width(round) * core_period);
+        $display("%0.3f us: rst_core_n low for %0.2f clk_core cycles from %0.2f clk_smp cycles after the start of trigger %06h",
+                 $realtime / 1000.0, pulse_width(round), pulse_fall(round), case_trigger[hit]);
+      end
+    join
+    wait_core_reset_end();
+    send_case(hit + 1);
+  endtask
+
+  // EVENTS may or may not count the events held at the reset whose trailer left after it
+  task automatic check_events_after_sweeps();
+    logic [7:0] status;
+    logic [31:0] result;
+    int carried;
+    carried = 0;
+    for (int i = 0; i < case_count; i++)
+      if (case_state[i] == CASE_DONE && case_epoch[i] < core_epoch && case_done_time[i] > core_reset_time)
+        carried++;
+    ring_access(1'b0, REG_EVENTS, 32'h0, status, result);
+    if (status[5:4] != 2'b00 || (result != 32'(events_since_core_reset) && result != 32'(events_since_core_reset - carried)))
+      fail($sformatf("EVENTS reads %08h after the last rst_core_n, %0d events left the link since", result,
+                      events_since_core_reset));
+  endtask
+
+  task automatic run_core_reset_sweeps();
+    int first;
+    first = case_count;
+    for (int i = case_count - 1; i >= 0; i--)
+      if (case_flags[i] & FLAG_SWEEP)
+        first = i;
+    if (case_count - first != 2 * (FLUSH_ROUNDS + PULSE_ROUNDS)) begin
+      fail($sformatf("the case file has %0d sweep cases, the sweeps need %0d", case_count - first,
+                      2 * (FLUSH_ROUNDS + PULSE_ROUNDS)));
+      finish_bench();
+    end
+    sweep_running = 1'b1;
+    read_sweep();
+    for (int round = 0; round < FLUSH_ROUNDS; round++)
+      flush_round(first + 2 * round, round);
+    $display("%0.3f us: %0d flush rounds done", $realtime / 1000.0, FLUSH_ROUNDS);
+    for (int round = 0; round < PULSE_ROUNDS; round++)
+      pulse_round(first + 2 * (FLUSH_ROUNDS + round), round);
+    $display("%0.3f us: %0d pulse rounds done", $realtime / 1000.0, PULSE_ROUNDS);
+    sweep_running = 1'b0;
+    final_checks(1'b0);
+    check_events_after_sweeps();
   endtask
 
   bit lanes_done = 1'b0;
@@ -1845,8 +2181,10 @@ module csc_reduction_tb;
       run_workload();
     else if (test_name == "reset_smp")
       run_reset_smp();
-    else if (test_name == "reset_core")
+    else if (test_name == "reset_core") begin
       run_reset_core();
+      run_core_reset_sweeps();
+    end
     else if (test_name == "reset_link")
       run_reset_link();
     else if (test_name == "reset_ring")
