@@ -47,6 +47,26 @@ flops. On the final database::
 It fails as it must when the link crossing's ``far_seen`` register drives the clears of ``events_taken``, as a crossing
 reset did in 1.0 (``make check-resets-bad``).
 
+Bench cases
+-----------
+
+The cases for faults 1 to 4 extend the ``reset_smp`` and ``reset_core`` runs (commit 5711faf, written from the
+specification by an engineer who did not write the RTL). On the RTL of release 1.0 they fail::
+
+    ERROR at 211908.700 ns: trigger 971557, started 0.10 clk_smp cycles before rst_smp_n fell, never left the
+    link, and DROPPED rose by 0
+    72 of 84 reads that met rst_core_n came back answered with wrong data or status
+    ERROR at 614206.625 ns: trigger b1f42a was held before rst_core_n but still left the link
+    %Error: lane_capture.sv:230: Assertion failed in csc_reduction_tb.dut.u_layer[0].u_region.u_capture:
+    lane_capture: lane crossing overflow
+
+On the repaired RTL (bench of commit a165aa9) both runs pass::
+
+    569.759 us: 84 reads met rst_core_n, 42 answered not ready, 42 answered with data, 0 wrong
+    710.353 us: 6 flush rounds done
+    1241.015 us: 36 pulse rounds done
+    reset_smp: all checks passed at 301.5 us
+
 Run E
 -----
 
@@ -82,6 +102,11 @@ IR drop                                     0.22% on VDD, 0.21% on VSS (estimate
 DRC, LVS, antennas                          0, clean, 0
 Cells (sign-off count)                      39,766 logic cells, 12,403 registers
 ==========================================  ==========================================
+
+``make signoff`` at commit aec7526, with the sustained workload merged, ended on SIGNOFF PASS csc_reduction: 29
+passed, and wrote its figures to ``runs/signoff.csv``. ``make signoff`` at commit a165aa9, with the bench cases of
+faults 1 to 4 merged as well, ended on the same verdict with the same recorded figures (power 97.34 mW at tt with the
+40-event workload); its mutant check left the same six survivors.
 
 The project's checks on the same database passed: clk_core insertion 3.104 ns and skew 0.481 ns, gates at 0.659 to
 0.677 ns, clk_smp 3.068 and 0.577 ns, clk_lnk 1.837 and 0.178 ns, clk_ring 2.312 and 0.277 ns, gated share 89.0%,

@@ -67,3 +67,4 @@ mask edit trial 13 (removed cells deleted at once; every wire but the trunks' ta
 run E place (reset repair RTL of eaf5ee9; 1.0 flow scripts; empty build folder),place,24,41963,,-0.234,-0.458,0.222,,,reset_repair.rst
 run E route (global route -10.404 ns before the stage's repair; 47095 violations to 0; 4318 diodes),route,24,41963,,-0.031,-0.048,0.110,0,0,reset_repair.rst
 "sign-off run E (make signoff at aec7526: SIGNOFF PASS, 29 checks; clock-pin slew 128.85 ps at tt; clk_core 3.104 / 0.481 ns)",signoff,24,42107,706822,0.268,0,0.093,,0,reset_repair.rst
+"sign-off run E with the reset bench cases (make signoff at a165aa9: SIGNOFF PASS, 29 checks; same figures; same six mutant survivors)",signoff,24,42107,706822,0.268,0,0.093,,0,reset_repair.rst

@@ -14,10 +14,10 @@ reset faults of release 1.0 at its clock-domain crossings, on a new layout.
 | Release | Commit | Flow commit | Run | Verdict |
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
-| 1.0.1 | aec7526, RTL of eaf5ee9 | eaf5ee9 (1.0's flow scripts) | run E (*Reset repair at the crossings*) | SIGNOFF PASS, 29 checks (`make signoff` at commit aec7526) |
+| 1.0.1 | a165aa9, RTL of eaf5ee9 | eaf5ee9 (1.0's flow scripts) | run E (*Reset repair at the crossings*) | SIGNOFF PASS, 29 checks (`make signoff` at commit a165aa9, and before at aec7526) |
 | 1.1 | not released, deferred | b3cff2d | strip mask ECO on the 1.0 database, trials 1 to 18 (*Strip mask ECO*) | not signed off; deferred behind the reset repair |
 
-The figures below come from commit aec7526 (run E and its sign-off) unless a run names another.
+The figures below come from commit a165aa9 (run E and its sign-off with the whole bench) unless a run names another.
 
 ## Status of release 1.0.1
 
@@ -37,14 +37,20 @@ Closed:
   arc. The sign-off command does not time clear arcs; the project's `make check-resets` stands in: every clear and
   set pin of the final database is driven only from reset pins, `test_mode`, ties or a reset synchronizer (3,421 pins,
   9 sources), and the check fails on a clear moved onto a crossing register (`make check-resets-bad`).
+* Bench cases for faults 1 to 4, written from the specification by an engineer who did not write the RTL, in the
+  `reset_smp` and `reset_core` runs (commit 5711faf): 26 groups of starts followed by `rst_smp_n` at 0.1 to 3.25
+  clk_smp cycles, 84 ring reads met by `rst_core_n`, 6 flush rounds behind a held trailer and 36 `rst_core_n` pulses
+  of 0.3 to 60 clk_core cycles through an event. On the RTL of release 1.0 both runs fail (24 starts lost, 72 of 84
+  reads wrong, the event behind the trailer sent in 5 rounds, the overflow assertion in the fourth pulse round); on
+  the repaired RTL both pass (84 reads: 42 not ready, 42 with data, 0 wrong).
 * The workload run measures a sustained rate: 359.26 clk_core cycles between trailers over events 4 to 38 of a
   stream of 40, 14.97 a strip, against the lanes' own 359.29 (*Sustained rate of the workload*).
 * Run E: a new layout of the repaired RTL from an empty build folder with the 1.0 flow scripts (`make finish handoff`,
-  1 h 37 min on 8 threads). `make signoff` at commit aec7526 on that database ended on **SIGNOFF PASS csc_reduction: 29
-  passed** (not applicable: frozen, rebuilt, levels, faults, record; the run wrote its figures to `runs/signoff.csv`), with the
+  1 h 37 min on 8 threads). `make signoff` at commit a165aa9 on that database, with every bench case above, ended on **SIGNOFF
+  PASS csc_reduction: 29 passed** (not applicable: frozen, rebuilt, levels, faults, record; the run wrote its figures to `runs/signoff.csv`), with the
   project's checks passing.
 * Mutants: the sign-off command's mutant check passes on the repaired RTL, catching 28 of 30 over all modules and 16
-  of 20 in control logic (run at e0b4f25). The six survivors are argued at the ports in *Verification of
+  of 20 in control logic, with the same six survivors at e0b4f25 and in the sign-off of a165aa9. The six survivors are argued at the ports in *Verification of
   csc_reduction*; two of them (the link side's held write pointer and the layer gate enables) are new with the
   repair, and each argument is an argument, not a proof.
 * The project's own checks on run E's final database: scan shift through all eight chains, the clock check, gated
@@ -57,8 +63,6 @@ Closed:
 
 Open:
 
-* Bench cases for faults 1 to 4 of the reset issue, written from the specification by an engineer who did not write
-  the RTL, are not yet in the bench. Their draft passed on the repaired RTL in a trial outside the repository.
 * No sign-off item: `signoff/pending` holds no row. The DRC check does not check density (the command says so), and
   the SRAMs are black boxes to it.
 * The timing of clear arcs is not measured by any tool here: the sign-off command times a clear only up to its pin.
