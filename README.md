@@ -58,7 +58,7 @@ Closed:
   seen failing on its spoiled input.
 * Specification: the four-segment throughput statement, capture-mode resets and thirteen gaps (issue on the
   specification), with the figures of the repaired design.
-* CI (`.ci/run` on a clean clone of f2a01bd, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 8.8
+* CI (`.ci/run` on a clean clone of 7b30c94, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 10.0
   minutes.
 
 Open:
