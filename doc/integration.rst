@@ -227,9 +227,9 @@ Reset           What the ports show
 ``rst_core_n``  ``ttc_busy`` is high. Every event held in the block is lost and the registers return to their
                 reset values. The link side finishes the event that it had begun, with a trailer of status 2
                 if words were lost. Ring accesses are answered not ready.
-``rst_lnk_n``   ``link_valid`` is low. After the reset the link sends again, from its first word, every event
-                whose trailer had not left, oldest first. The receiver must restart its framing with this reset
-                and drop a repeated trigger number.
+``rst_lnk_n``   ``link_valid`` is low. After the reset the link sends events again from their first word,
+                oldest first, and *Interface of csc_reduction*, section Resets, gives which ones. The receiver
+                must restart its framing with this reset and drop a repeated trigger number.
 ``rst_ring_n``  ``ring_out_frame`` is low and frames inside the node are lost. The registers keep their values.
 ==============  ============================================================================================
 

@@ -282,8 +282,10 @@ Address        Name         Type  Reset         Content
                                                 any write clears it; a drop is counted within 10 clk_smp
                                                 cycles of its start
 0x0006         EVENTS       RO    0             events whose trailer has left on the link, wraps; each event
-                                                once, also when it is sent again after ``rst_lnk_n``; a
-                                                trailer that leaves after ``rst_core_n`` is not counted
+                                                once, also when it is sent again after ``rst_lnk_n``; an
+                                                event sent again after ``rst_lnk_n`` is counted when the
+                                                trailer of its repeat leaves; a trailer that leaves after
+                                                ``rst_core_n`` is not counted
 0x0010+l       THRESHOLD    RW    40            bits 14:0, cluster threshold of layer l (l = 0 to 5)
 0x0018+l       STRIP_MASK   RW    0             bits ``STRIPS``-1:0, bit k leaves strip k of layer l out of cluster
                                                 finding; ``STRIPS`` of 24 at most (release 1.1; in release 1.0 the
@@ -311,8 +313,9 @@ Where requests meet
 * A register written from the ring while it is in use: as given under Registers.
 * Two ring frames addressed to this node back to back: each is answered. If the earlier access has not finished when
   the later one arrives, the later one is answered not ready and is not carried out. An addressed frame that starts
-  9 clk_ring cycles after an addressed write (one idle cycle) is answered not ready and is not carried out; after a
-  read, or 10 cycles or more after a write, both are served.
+  9 clk_ring cycles (one idle cycle) after an addressed write that was not answered not ready is itself answered
+  not ready and is not carried out. After a read, after an access answered not ready, or 10 cycles or more after a
+  write, the later frame is served.
 * ``DROPPED`` written in the cycle in which an event is dropped: the order is free; the count is 0 or 1 afterwards.
 
 Resets
