@@ -41,22 +41,25 @@ clear their state synchronously on two levels that the top makes for each crossi
 
 * ``far_open`` on the far clock, low from the second far edge after the core asks for a reset (``core_request_n``
   low) until the far domain has seen the request released.
-* ``core_ready`` on ``clk_core``, low from the second core edge after the far side's ``far_ready`` falls (on the far
-  domain's reset or on the core's request) until it has risen again.
+* ``core_ready`` on ``clk_core``, low from the second core edge after the far synchronizer's output
+  (``request_far``) falls (on the far domain's reset or on the core's request) until it has risen again.
 
 Both are flop outputs, so every path from them into a register of another reset domain is an ordinary timed path. A
-core reset holds ``core_request_n`` low until the far side has shown itself cleared, so even a short core reset
-reaches the slow ring clock. ``far_steady`` is ``far_open`` held low for four far edges more after it rises: the lanes
-take starts and the link framer reads the FIFO only once it is high, so that after a short far reset the core has
-closed its side before the far side opens. In test mode these levels are held high, and each reset pin clears its own
-domain only.
+core reset holds ``core_request_n`` low until the core has seen ``request_far`` low, so even a short core reset
+reaches the slow ring clock. The far side clears its state at the next far edge, before the new request can arrive.
+``far_steady`` follows ``far_open`` but rises no earlier than six far edges after the far domain's own reset ends,
+four edges after the request returns: the lanes take starts and the link framer reads the FIFO only once it is high,
+so that after a short far reset the core has closed its side before the far side opens. After a core reset it rises
+with ``far_open``, since the core side is cleared first. In test mode these levels are held high, and each reset pin
+clears its own domain only.
 
 The lane crossing differs in one respect. The write pointers of the trigger record queue and of the six lane FIFOs
 survive ``rst_smp_n`` and are cleared only on the core's request (``lane_hold``), so that every start taken before an
-``rst_smp_n`` reaches the core. While the lane crossing is closed the controller drains the record queue, turning each
-record into a cut event or a counted drop, and the regions empty their FIFOs. The crossing opens (``lane_open``) only
-once the queue is empty, and the lanes take a start again from the cycle in which ``ttc_busy`` falls. During the
-core's own reset and four cycles after, the records are discarded instead.
+``rst_smp_n`` reaches the core. The core takes ``lane_hold`` back through a synchronizer of its own and treats it
+like ``request_far``. While the lane crossing is closed the controller drains the record queue, turning each record
+into a cut event or a counted drop, and the regions empty their FIFOs. The crossing opens (``lane_open``) in the
+cycle in which the queue is empty, and the lanes take a start again from the cycle in which ``ttc_busy`` falls.
+During the core's own reset and four cycles after, the records are discarded instead.
 
 Layer region
 ------------
@@ -190,6 +193,7 @@ Register access
 
 ``ring_node`` turns an addressed frame into a request toggle with held address, data and direction; ``register_file``
 picks it up through a ``sync_cell``, carries it out and answers with an acknowledge toggle and held read data. These
-are qualified crossings. The ring node registers the pins in two stages without reset, so that a frame that starts right after a ring reset
-is forwarded. It times out and answers not ready if no answer has come 14 clk_ring cycles after the frame's first byte
+are qualified crossings. The ring node registers the pins in two stages without reset, so that a frame that starts
+right after a ring reset is forwarded. In test mode, where the node leaves reset with the pin, a mark beside each
+stage clears with the pin, so that a byte taken before the reset is not forwarded. It times out and answers not ready if no answer has come 14 clk_ring cycles after the frame's first byte
 reached the pins.

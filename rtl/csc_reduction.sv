@@ -108,7 +108,7 @@ module csc_reduction
 
   logic [CROSSINGS-1:0] far_clk;
   logic [CROSSINGS-1:0] far_local_n;
-  logic [CROSSINGS-1:0] far_keep;
+  logic [CROSSINGS-1:0] keep_seen;
   logic [CROSSINGS-1:0] far_open;
   logic [CROSSINGS-1:0] far_steady;
   logic [CROSSINGS-1:0] core_ready;
@@ -119,14 +119,16 @@ module csc_reduction
   for (genvar x = 0; x < CROSSINGS; x++) begin : g_crossing
     logic core_request_n;
     logic request_far;
-    logic [3:0] request_settle;
-    logic far_ready;
+    logic [5:0] far_settle;
     logic far_seen;
 
+    // Return the request only once both far synchronizers have dropped it
+    // The far side clears its state at the far edge after its synchronizer output falls, and the new request
+    // cannot reach that output before the edge after that, so every far register sees the request low once.
     always_ff @(posedge clk_core or negedge rst_core_local_n) begin
       if (!rst_core_local_n) begin
         core_request_n <= 1'b0;
-      end else if (!far_seen) begin
+      end else if (!far_seen && !keep_seen[x]) begin
         core_request_n <= 1'b1;
       end
     end
@@ -140,44 +142,37 @@ module csc_reduction
 
     assign far_open[x] = request_far || test_mode;
 
-    // Wait four far edges more before opening towards the far domain
+    // Wait six far edges after the far domain's own reset before opening towards the far domain
     // After a short far reset the far side can release before the core has closed its side, which clears its
-    // pointers and busy level one clk_core cycle after it sees the reset. The wait covers that.
+    // pointers and busy level one clk_core cycle after it sees the reset. The request returns two edges after
+    // the release, and four more cover that. A core reset needs no wait, since it clears the core side first.
     always_ff @(posedge far_clk[x] or negedge far_local_n[x]) begin
       if (!far_local_n[x]) begin
-        request_settle <= '0;
+        far_settle <= '0;
       end else begin
-        request_settle <= {request_settle[2:0], request_far};
+        far_settle <= {far_settle[4:0], 1'b1};
       end
     end
 
-    assign far_steady[x] = (request_far && &request_settle) || test_mode;
-
-    // Report the far side ready only once its crossing state is clear
-    always_ff @(posedge far_clk[x] or negedge far_local_n[x]) begin
-      if (!far_local_n[x]) begin
-        far_ready <= 1'b0;
-      end else begin
-        far_ready <= far_open[x] && far_keep[x];
-      end
-    end
+    assign far_steady[x] = (request_far && far_settle[5]) || test_mode;
 
     sync_cell #(
       .RESET_VALUE(1'b1)
     ) u_sync_core (
       .clk(clk_core),
       .rst_n(rst_core_local_n),
-      .d(far_ready),
+      .d(request_far),
       .q(far_seen)
     );
 
-    assign core_ready[x] = (core_request_n && far_seen) || test_mode;
+    assign core_ready[x] = (core_request_n && far_seen && keep_seen[x]) || test_mode;
   end
 
   // Keep the lane write pointers through rst_smp_n
   // Starts that the lanes took before an rst_smp_n must still reach the core, so the trigger record queue and
   // the lane FIFOs clear their write pointers only on the core's request. In functional mode these registers
   // have no asynchronous reset, and the core's request reaches them within two clk_smp edges during any reset.
+  // The core opens the lane crossing only once it has seen this synchronizer take the request too.
   logic lane_hold;
   logic rst_lane_pointer_n;
 
@@ -190,15 +185,28 @@ module csc_reduction
     .q(lane_hold)
   );
 
-  assign far_keep[LANE] = lane_hold || test_mode;
-  assign far_keep[LINK] = 1'b1;
-  assign far_keep[REGISTER] = 1'b1;
+  sync_cell #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_lane_keep (
+    .clk(clk_core),
+    .rst_n(rst_core_local_n),
+    .d(lane_hold),
+    .q(keep_seen[LANE])
+  );
+
+  // Take the link and register crossings' own returned request in its place
+  assign keep_seen[LINK] = g_crossing[LINK].far_seen;
+  assign keep_seen[REGISTER] = g_crossing[REGISTER].far_seen;
+
+  logic pointer_keep;
+
+  assign pointer_keep = lane_hold || test_mode;
 
   // Tell a core reset's recovery from a far reset
   // The lane crossing drains the trigger records of a far reset as cut events, but discards them while the
-  // core recovers from its own reset, until its request has been released for four cycles. The far side can
-  // clear its pointers one clk_smp cycle after it reports ready, and four cycles cover that through the
-  // pointer synchronizers.
+  // core recovers from its own reset, until its request has been released for four cycles. The far side
+  // clears its pointers one clk_smp edge after the core can see the pointer synchronizer drop the request, and
+  // four cycles cover that through the pointer synchronizers.
   logic [3:0] lane_request_settle;
   logic lane_keep;
 
@@ -300,7 +308,7 @@ module csc_reduction
       .rst_smp_n(rst_smp_local_n),
       .smp_open(far_steady[LANE]),
       .rst_pointer_n(rst_lane_pointer_n),
-      .pointer_keep(far_keep[LANE]),
+      .pointer_keep(pointer_keep),
       .rst_core_n(rst_core_local_n),
       .lane_open(lane_open),
       .scan_en(scan_en),
@@ -429,7 +437,7 @@ module csc_reduction
     .smp_open(far_open[LANE]),
     .smp_steady(far_steady[LANE]),
     .rst_pointer_n(rst_lane_pointer_n),
-    .pointer_keep(far_keep[LANE]),
+    .pointer_keep(pointer_keep),
     .lane_start(lane_start),
     .lane_taken(lane_taken),
     .ttc_trigger_number(ttc_trigger_number),
@@ -473,9 +481,15 @@ module csc_reduction
   );
 
   // Register ring
+  // In test mode the node's input stages clear with the pin, since no synchronizer then flushes them.
+  logic rst_ring_input_n;
+
+  assign rst_ring_input_n = rst_ring_local_n || !test_mode;
+
   ring_node u_ring (
     .clk_ring(clk_ring_tree),
     .rst_ring_n(rst_ring_local_n),
+    .rst_input_n(rst_ring_input_n),
     .core_alive(far_open[REGISTER]),
     .ring_in_data(ring_in_data),
     .ring_in_frame(ring_in_frame),

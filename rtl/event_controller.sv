@@ -172,7 +172,8 @@ module event_controller
 
   // Drain the records of a far reset
   // After an rst_smp_n every record still queued becomes a cut event or a counted drop. The crossing stays
-  // closed until the queue is empty, so that no later start meets a record of the reset.
+  // closed until the queue is empty, so that no later start meets a record of the reset, and opens in the
+  // cycle in which it is.
   logic lane_drain;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -187,7 +188,7 @@ module event_controller
     end
   end
 
-  assign lane_open = lane_ready && !lane_drain;
+  assign lane_open = lane_ready && !(lane_drain && record_available);
 
   // Summarize the slots
   logic [SLOTS-1:0] filling;

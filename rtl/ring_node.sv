@@ -5,6 +5,7 @@ module ring_node
 (
   input  logic clk_ring,
   input  logic rst_ring_n,
+  input  logic rst_input_n,
   input  logic core_alive,
   input  logic [7:0] ring_in_data,
   input  logic ring_in_frame,
@@ -19,8 +20,9 @@ module ring_node
   input  logic answer_bad_address
 );
 
-  // The node logic is released two edges after rst_ring_n rises, so the pins pass two stages without reset
-  // first. A frame that starts in the first cycle after the reset then reaches the node just as it leaves reset.
+  // In functional mode the node logic is released two edges after rst_ring_n rises, so the pins pass two stages
+  // without reset first. A frame that starts in the first cycle after the reset then reaches the node just as it
+  // leaves reset.
   localparam int INPUT_STAGES = 2;
   localparam int DELAY_STAGES = RING_LATENCY - INPUT_STAGES;
 
@@ -43,12 +45,27 @@ module ring_node
     input_frame_before <= input_frame[INPUT_STAGES-1];
   end
 
+  // Mark the bytes taken since the reset
+  // In test mode the reset synchronizer passes the pin straight through, so the node can leave reset with a
+  // byte from before the reset in the input stages. These marks clear with the pin in test mode alone, while
+  // the frame history above follows the pin as in functional mode.
+  logic [INPUT_STAGES-1:0] input_fresh;
+
+  always_ff @(posedge clk_ring or negedge rst_input_n) begin
+    if (!rst_input_n) begin
+      input_fresh <= '0;
+    end else begin
+      input_fresh <= {input_fresh[INPUT_STAGES-2:0], 1'b1};
+    end
+  end
+
   // Drop the tail of a frame that began before the reset ended
   logic byte_frame;
   logic [7:0] byte_data;
   logic frame_open;
 
-  assign byte_frame = input_frame[INPUT_STAGES-1] && (!input_frame_before || frame_open);
+  assign byte_frame = input_frame[INPUT_STAGES-1] && input_fresh[INPUT_STAGES-1]
+    && (!input_frame_before || frame_open);
   assign byte_data = input_data[INPUT_STAGES-1];
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin

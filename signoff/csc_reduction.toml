@@ -78,8 +78,8 @@ reason = "constant next state and no reset: synthesis ties the register's output
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_crossing[*].core_request_n", "u_controller.busy_core", "u_controller.record_write", "u_controller.record_write_gray", "u_layer[*].u_region.u_capture.write_gray", "u_output_fifo.event_gray", "u_output_fifo.read_gray", "u_output_fifo.visible_gray", "u_registers.answer", "u_ring.request"]
-reason = "Gray-coded FIFO and event pointers, request and answer toggles, the busy level and the cross-domain reset requests, each through a two-flop sync_cell"
+from = ["g_crossing[*].core_request_n", "g_crossing[*].u_sync_far.q", "u_sync_lane_hold.q", "u_controller.busy_core", "u_controller.record_write", "u_controller.record_write_gray", "u_layer[*].u_region.u_capture.write_gray", "u_output_fifo.event_gray", "u_output_fifo.read_gray", "u_output_fifo.visible_gray", "u_registers.answer", "u_ring.request"]
+reason = "Gray-coded FIFO and event pointers, request and answer toggles, the busy level, and the crossing requests and their returned levels, each through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "reset"
@@ -87,12 +87,6 @@ modes = ["func"]
 from = ["rst_core_n", "rst_smp_n", "rst_lnk_n", "rst_ring_n"]
 to = ["u_reset_core.u_sync.*", "u_reset_smp.u_sync.*", "u_reset_lnk.u_sync.*", "u_reset_ring.u_sync.*"]
 reason = "each reset pin is asserted at once and released through the reset_sync of its own clock"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["g_crossing[*].far_ready"]
-reason = "a crossing reset is released on the far clock by the far domain's own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
