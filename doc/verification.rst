@@ -78,13 +78,13 @@ with its segments, roads and word count.
 Testbench
 ---------
 
-The bench acts as the digitizer, the timing receiver, the link serializer and the ring master. It drives ``clk_core``
-at the period given by ``+period_ns`` (13.333 ns by default), ``clk_smp`` at 24.950 ns, ``clk_lnk`` at 12.475 ns
-rising with every ``clk_smp`` edge and halfway between, and ``clk_ring`` at 50 ns. ``test_mode`` and ``scan_en`` stay
-at 0 except in the last part of the ``registers`` run. Like a trigger source, the bench sends no ``lane_start`` while
-``ttc_busy`` is high, except where a run means to. Settings are written over the ring before the events that use them,
-and only after every earlier event has left the link. Between events the lanes carry noise with random valid bits, and
-the timing inputs change every cycle, so that only the ``lane_start`` cycle may be sampled.
+The bench acts as the digitizer, the timing receiver, the link serializer and the ring master. It drives ``clk_core`` at
+the period given by ``+period_ns`` (13.333 ns by default), ``clk_smp`` at 24.950 ns, ``clk_lnk`` at 12.475 ns rising
+with every ``clk_smp`` edge and halfway between, and ``clk_ring`` at 50 ns. ``test_mode`` and ``scan_en`` stay at 0
+except in the last part of the ``registers`` and ``reset_ring`` runs. Like a trigger source, the bench sends no
+``lane_start`` while ``ttc_busy`` is high, except where a run means to. Settings are written over the ring before the
+events that use them, and only after every earlier event has left the link. Between events the lanes carry noise with
+random valid bits, and the timing inputs change every cycle, so that only the ``lane_start`` cycle may be sampled.
 
 These checks run in every run, from the end of the first reset:
 
@@ -182,7 +182,13 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
        at a point that steps by 5 ``clk_smp`` cycles through the lanes, so that the points meet every lane cycle
        modulo 32, and four more while it is packed and sent. The next event must come out whole, and no assertion
        of the RTL may fire.
-     - 1,250 us
+
+       Then 450 pulses of ``rst_core_n`` on an idle block with every slot free and ``link_ready`` high, 400 of 2 to
+       15 ns and 50 of 20 to 200 ns, falling at 25 phases of ``clk_smp`` and 8 phases of ``clk_core``. ``ttc_busy``
+       must rise by the third ``clk_smp`` edge after the fall and fall within 10 ``clk_smp`` cycles (249.5 ns) of the
+       release. After every 30th pulse a ``lane_start`` in the first cycle after that fall must start an event that
+       leaves the link whole. The run prints the latest fall in ``clk_smp`` cycles.
+     - 1,557 us
    * - ``reset_link``
      - Four events waiting behind ``link_ready`` low, one of them partly sent, then ``rst_lnk_n`` with ``link_ready``
        high at the release. Then resets three cycles after a trailer and in mid-event while events flow. No event
@@ -193,7 +199,16 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
      - ``rst_ring_n`` in the middle of a frame, with three frames inside the node and events flowing.
        ``ring_out_frame`` is low during the reset, a frame that starts in the first cycle after it is answered, and
        the registers keep their values.
-     - 189 us
+
+       Then ``test_mode`` is set with ``scan_en`` low, and 112 resets of the four pins together meet a read of ``ID``
+       just after the edge that samples its byte 0. They fall 1.7 to 11.6 ns after that edge and last 0.3 to 3
+       ``clk_core`` cycles, so that none to three edges fall inside. The upstream sends nothing more of the frame,
+       or in 24 of them sends its other seven bytes on through the reset and after it. No byte of that frame may
+       leave. A read of ``ID`` that starts in the first cycle after the pins rise must be forwarded, and answered or
+       refused as not ready. When no edge fell inside, it starts one cycle later, since the ring needs an idle
+       cycle between frames. A read that starts after the tail or 20 cycles after the reset, and a second read, must
+       be answered.
+     - 283 us
    * - ``lanes``
      - Single missing samples (the first and last cycle of an event, a pulse peak), a lane silent for a whole time
        sample, ``lane_start`` in the middle and two cycles before the end of an event, and noise between events.
@@ -271,7 +286,8 @@ Resets
 
 Every reset pin is tested alone, with the other three domains running, in mid-traffic, and with an access in the
 first cycle after the reset ends, as *Interface of csc_reduction*, *Resets*, defines that end for each port. The
-``registers`` run also asserts all four together before test mode.
+``registers`` run also asserts all four together before test mode, and the ``reset_ring`` run pulses all four
+together in capture mode.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +306,9 @@ first cycle after the reset ends, as *Interface of csc_reduction*, *Resets*, def
      - ``reset_core``
      - with the link in mid-event, a further event waiting with ``link_ready`` at 30%, and an event on the lanes.
        Then 0.3 to 60 ``clk_core`` cycles long at many points of an event, during ring reads, and with a trailer held
-       on the link and an event behind it
-     - ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls starts an event. A ring read
+       on the link and an event behind it. Then 2 to 200 ns long on an idle block, at many phases of both clocks
+     - ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls starts an event.
+       ``ttc_busy`` falls within 10 ``clk_smp`` cycles of the release. A ring read
        that starts in the first ``clk_ring`` cycle after the release may be refused as not ready, since the ring
        port shows no end of a core reset, and the next read must be answered.
    * - ``rst_lnk_n``
@@ -301,8 +318,10 @@ first cycle after the reset ends, as *Interface of csc_reduction*, *Resets*, def
        the first word of an event
    * - ``rst_ring_n``
      - ``reset_ring``
-     - in the middle of a frame, with three frames inside the node and an event in the block
-     - a read that starts in the first ``clk_ring`` cycle after the release is answered
+     - in the middle of a frame, with three frames inside the node and an event in the block. In capture mode,
+       with the other three pins, 0.3 to 3 cycles long just after byte 0 of a frame
+     - a read that starts in the first ``clk_ring`` cycle after the release is answered. In capture mode no byte of
+       the frame leaves, and a read in the first cycle after the pins rise is forwarded
 
 Running it
 ----------
@@ -429,7 +448,7 @@ What is not covered
 -------------------
 
 * Scan shift is left to the project's scan simulation. Test mode is run only with ``scan_en`` low, in the
-  ``registers`` run, and without resets in mid-traffic.
+  ``registers`` and ``reset_ring`` runs. Its resets meet ring frames, but never lane or link traffic.
 * The block's choice of slot and the overflow bit of a cut event are not compared with the model.
 * ``DROPPED`` saturation and the wrap of ``EVENTS`` need more events than a run can hold.
 * The fill level of the trigger record queue is not seen at the ports. The streams show that no record is lost or

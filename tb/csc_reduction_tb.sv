@@ -932,6 +932,14 @@ module csc_reduction_tb;
   logic [7:0] ring_out_frame_bytes [8];
   longint ring_out_first_edge = 0;
 
+  // Frames lost in a reset
+  // From ring_quiet until 16 cycles after the next frame arrives, any byte on ring_out belongs to a lost frame. The
+  // tail of a lost frame is not recorded while ring_in_ignored is set.
+  bit ring_quiet = 1'b0;
+  longint ring_quiet_until = 0;
+  bit ring_in_ignored = 1'b0;
+  int ring_lost_bytes = 0;
+
   function automatic bit addressed(input logic [7:0] hop, input logic [7:0] command);
     return hop == 8'd0 && !command[6];
   endfunction
@@ -975,9 +983,13 @@ module csc_reduction_tb;
     end else begin
 
       // Record frames as the node samples them
-      if (ring_in_frame) begin
-        if (ring_in_position == 0)
+      if (ring_in_frame && !ring_in_ignored) begin
+        if (ring_in_position == 0) begin
           ring_in_edge[ring_in_total % RING_SLOTS] = ring_cycle;
+          if (ring_quiet)
+            ring_quiet_until = ring_cycle + 16;
+          ring_quiet = 1'b0;
+        end
         ring_in_bytes[ring_in_total % RING_SLOTS][ring_in_position] = ring_in_data;
         ring_in_position++;
         if (ring_in_position == 8) begin
@@ -987,7 +999,10 @@ module csc_reduction_tb;
       end
 
       // Pair each frame that leaves with the oldest one outstanding
-      if (checks_on && ring_out_frame === 1'b1) begin
+      if (checks_on && ring_out_frame === 1'b1 && (ring_quiet || ring_cycle < ring_quiet_until)) begin
+        ring_lost_bytes++;
+        $display("%0.3f us: byte %02h of a lost ring frame left on ring_out", $realtime / 1000.0, ring_out_data);
+      end else if (checks_on && ring_out_frame === 1'b1) begin
         if (ring_out_position == 0)
           ring_out_first_edge = ring_cycle;
         ring_out_frame_bytes[ring_out_position] = ring_out_data;
@@ -1409,21 +1424,28 @@ module csc_reduction_tb;
   endfunction
 
   real core_reset_time = -1.0;
+  real core_release_time = -1.0;
 
-  // Take rst_core_n low for the given time, which loses every event held in the block
-  task automatic pulse_core_reset(input real width);
+  // Book a core reset, which loses every event held in the block
+  task automatic note_core_reset();
     core_reset_lnk_cycle = lnk_cycle;
     core_reset_time = $realtime;
-    rst_core_n = 1'b0;
     core_epoch++;
     for (int i = 0; i < case_count; i++)
       if (case_state[i] == CASE_IN_FLIGHT)
         case_state[i] = CASE_LOST;
     slots_used = 0;
     events_since_core_reset = 0;
+  endtask
+
+  // Take rst_core_n low for the given time
+  task automatic pulse_core_reset(input real width);
+    rst_core_n = 1'b0;
+    note_core_reset();
     #(width);
     reset_shadow();
     rst_core_n = 1'b1;
+    core_release_time = $realtime;
     busy_change_time = $realtime + 8.0 * smp_period;
   endtask
 
@@ -1604,6 +1626,149 @@ module csc_reduction_tb;
                       events_since_core_reset));
   endtask
 
+  // Short core resets of an idle block
+  // Each pulse falls at one of 25 phases of clk_smp and one of 8 phases of clk_core. The fall of ttc_busy is
+  // timed from the release, and every 30th pulse is followed by a start in the first cycle after that fall.
+  localparam int RELEASE_SMP_PHASES = 25;
+  localparam int RELEASE_CORE_PHASES = 8;
+  localparam int RELEASE_SHORT_PULSES = 2 * RELEASE_SMP_PHASES * RELEASE_CORE_PHASES;
+  localparam int RELEASE_LONG_PULSES = 50;
+  localparam int RELEASE_START_EVERY = 30;
+  localparam real RELEASE_LIMIT_CYCLES = 10.0;
+
+  // The case file holds no spare events, so case 4, a whole event with the reset settings, is sent again after
+  // each such pulse
+  localparam int RELEASE_CASE = 4;
+
+  real busy_rise_time = -1.0;
+  real busy_fall_time = -1.0;
+
+  always @(posedge ttc_busy) busy_rise_time = $realtime;
+  always @(negedge ttc_busy) busy_fall_time = $realtime;
+
+  // Widths of 2 to 15 ns in 1 ns steps, then 20 to 200 ns on a log scale, in an order unrelated to the phases
+  function automatic real release_width(input int pulse);
+    if (pulse < RELEASE_SHORT_PULSES)
+      return 2.0 + real'((5 * pulse) % 14);
+    return 20.0 * 10.0 ** (real'((7 * pulse) % RELEASE_LONG_PULSES) / real'(RELEASE_LONG_PULSES - 1));
+  endfunction
+
+  task automatic release_pulse(input int pulse, inout real worst, inout int worst_pulse, inout int late);
+    real width;
+    real smp_phase;
+    real core_phase;
+    real fall;
+    real latency;
+    int target;
+    int waited;
+    string message;
+    width = release_width(pulse);
+    smp_phase = SMP_PERIOD * (real'(pulse % RELEASE_SMP_PHASES) + 0.5) / real'(RELEASE_SMP_PHASES);
+    target = (pulse / RELEASE_SMP_PHASES) % RELEASE_CORE_PHASES;
+
+    // Find a clk_smp cycle in which the fall meets the wanted clk_core phase
+    waited = 0;
+    do begin
+      lane_idle_cycle();
+      fall = smp_edge_time + SMP_PERIOD + smp_phase;
+      waited++;
+    end while (RELEASE_CORE_PHASES * phase_ps(to_ps(fall)) / core_step_ps != target && waited < 40);
+    core_phase = real'(phase_ps(to_ps(fall))) / real'(core_step_ps);
+    if (slots_used != 0 || ttc_busy !== 1'b0 || link_ready !== 1'b1)
+      fail($sformatf("release pulse %0d found the block busy (%0d slots in use, ttc_busy %b)", pulse, slots_used,
+                      ttc_busy));
+
+    // Pulse rst_core_n while the lanes idle
+    fork
+      begin
+        #(fall - $realtime);
+        pulse_core_reset(width);
+      end
+      while ($realtime < fall + width) lane_idle_cycle();
+    join
+
+    // Check that ttc_busy rose, by the third clk_smp edge after the fall
+    while (busy_rise_time < fall && $realtime < fall + 4.0 * SMP_PERIOD)
+      lane_idle_cycle();
+    if (busy_rise_time < fall || busy_rise_time > fall + 3.0 * SMP_PERIOD) begin
+      fail($sformatf("ttc_busy did not rise by the third clk_smp edge after rst_core_n fell for %0.1f ns", width));
+      return;
+    end
+
+    // Wait for the fall, with a start in the next cycle after some pulses
+    if (pulse % RELEASE_START_EVERY == 0) begin
+      send_case(RELEASE_CASE);
+      lane_next_cycle();
+      lane_idle_values();
+    end else begin
+      waited = 0;
+      while (busy_fall_time < busy_rise_time && waited < 40) begin
+        lane_idle_cycle();
+        waited++;
+      end
+    end
+    if (busy_fall_time < busy_rise_time) begin
+      fail($sformatf("ttc_busy stayed high for 40 clk_smp cycles after rst_core_n low for %0.1f ns", width));
+      return;
+    end
+    if (busy_fall_time < core_release_time) begin
+      fail($sformatf("ttc_busy fell while rst_core_n was low for %0.1f ns", width));
+      return;
+    end
+
+    // Hold the fall to the limit
+    latency = (busy_fall_time - core_release_time) / SMP_PERIOD;
+    if (latency > worst) begin
+      worst = latency;
+      worst_pulse = pulse;
+    end
+    if (latency > RELEASE_LIMIT_CYCLES + 0.00001) begin
+      message = $sformatf("ttc_busy fell %0.2f clk_smp cycles after rst_core_n rose (low for %0.1f ns from %0.3f ns, %0.2f of a clk_smp cycle and %0.2f of a clk_core cycle after their edges)",
+                          latency, width, fall, smp_phase / SMP_PERIOD, core_phase);
+      if (late < 4)
+        fail(message);
+      else
+        $display("%0.3f us: %s", $realtime / 1000.0, message);
+      late++;
+    end
+
+    // Let the started event leave, then check that ttc_busy stays low
+    waited = 0;
+    while ((case_state[RELEASE_CASE] == CASE_IN_FLIGHT || rx_index != 0 || waited < 4) && waited < 2000) begin
+      lane_idle_cycle();
+      waited++;
+    end
+    if (case_state[RELEASE_CASE] == CASE_IN_FLIGHT)
+      fail($sformatf("trigger %06h, started in the first cycle after ttc_busy fell, never left the link",
+                      case_trigger[RELEASE_CASE]));
+    if (busy_rise_time > busy_fall_time)
+      fail($sformatf("ttc_busy rose again after rst_core_n low for %0.1f ns", width));
+  endtask
+
+  task automatic release_sweep();
+    real worst;
+    int worst_pulse;
+    int late;
+    worst = 0.0;
+    worst_pulse = -1;
+    late = 0;
+    ready_percent = 100;
+    drain("before the release pulses");
+    for (int pulse = 0; pulse < RELEASE_SHORT_PULSES + RELEASE_LONG_PULSES; pulse++) begin
+      release_pulse(pulse, worst, worst_pulse, late);
+      if (pulse == RELEASE_SHORT_PULSES - 1) begin
+        $display("%0.3f us: %0d rst_core_n pulses of 2 to 15 ns, ttc_busy fell at most %0.2f clk_smp cycles after the release",
+                 $realtime / 1000.0, RELEASE_SHORT_PULSES, worst);
+      end
+    end
+    $display("%0.3f us: %0d rst_core_n pulses of 2 to 200 ns, ttc_busy fell at most %0.2f clk_smp cycles after the release, after %0.1f ns low (pulse %0d), %0d later than %0.0f cycles",
+             $realtime / 1000.0, RELEASE_SHORT_PULSES + RELEASE_LONG_PULSES, worst, release_width(worst_pulse),
+             worst_pulse, late, RELEASE_LIMIT_CYCLES);
+    if (late > 0)
+      fail($sformatf("ttc_busy fell later than %0.0f clk_smp cycles after %0d of %0d rst_core_n pulses, at most %0.2f cycles after",
+                      RELEASE_LIMIT_CYCLES, late, RELEASE_SHORT_PULSES + RELEASE_LONG_PULSES, worst));
+  endtask
+
   task automatic run_core_reset_sweeps();
     int first;
     first = case_count;
@@ -1623,6 +1788,7 @@ module csc_reduction_tb;
     for (int round = 0; round < PULSE_ROUNDS; round++)
       pulse_round(first + 2 * (FLUSH_ROUNDS + round), round);
     $display("%0.3f us: %0d pulse rounds done", $realtime / 1000.0, PULSE_ROUNDS);
+    release_sweep();
     sweep_running = 1'b0;
     final_checks(1'b0);
     check_events_after_sweeps();
@@ -1745,6 +1911,156 @@ module csc_reduction_tb;
     final_checks(1'b0);
   endtask
 
+  // Capture-mode resets that meet a ring frame
+  // Byte 0 of a read of ID is sampled at a clk_core edge, and the four reset pins fall together a few ns later and
+  // rise after 0.3 to 3 cycles. The upstream node sends nothing more of that frame, or sends the rest of it on
+  // through the reset. No byte of the frame may leave.
+  localparam int CAPTURE_FALLS = 4;
+  localparam int CAPTURE_WIDTHS = 11;
+  localparam int CAPTURE_TAIL_FALLS = 4;
+  localparam int CAPTURE_TAIL_WIDTHS = 6;
+  localparam int CAPTURE_LATE_CYCLES = 20;
+  localparam real CAPTURE_TAIL_FALL_NS = 4.9;
+
+  // Falls in ns after the edge that samples byte 0, and widths in clk_core cycles. No release meets an edge.
+  real capture_fall_ns [CAPTURE_FALLS] = '{1.7, 4.9, 8.3, 11.6};
+  real capture_width [CAPTURE_WIDTHS] = '{0.3, 0.5, 0.7, 0.9, 1.1, 1.3, 1.6, 1.9, 2.2, 2.6, 3.0};
+  real capture_tail_width [CAPTURE_TAIL_WIDTHS] = '{0.3, 0.7, 1.1, 1.6, 2.2, 3.0};
+
+  // Take the four reset pins low together, as capture mode asks, and forget the frame that the reset met
+  task automatic pulse_capture_resets(input real width, input bit tail);
+    smp_reset_time = $realtime;
+    lnk_reset_time = $realtime;
+    ring_reset_time = $realtime;
+    rst_core_n = 1'b0;
+    rst_smp_n = 1'b0;
+    rst_lnk_n = 1'b0;
+    rst_ring_n = 1'b0;
+    note_core_reset();
+    ring_in_position = 0;
+    ring_quiet = 1'b1;
+    ring_in_ignored = tail;
+    #(width);
+    reset_shadow();
+    rst_core_n = 1'b1;
+    rst_smp_n = 1'b1;
+    rst_lnk_n = 1'b1;
+    rst_ring_n = 1'b1;
+    core_release_time = $realtime;
+    busy_change_time = $realtime + 8.0 * smp_period;
+  endtask
+
+  task automatic capture_round(input real fall, input real width, input bit tail, input bit prompt, inout int leaks);
+    logic [31:0] id;
+    logic [7:0] status;
+    logic [31:0] result;
+    real byte_zero;
+    longint edges;
+    int lost;
+    int first;
+    string shape;
+    id = {24'hC5C000, 8'(STRIPS)};
+    lost = ring_lost_bytes;
+
+    // Send byte 0 of a read of ID
+    set_frame(0, 8'd0, 8'h00, REG_ID, 32'h0);
+    ring_wait();
+    ring_in_frame = 1'b1;
+    ring_in_data = ring_tx[0][0];
+    @(posedge ring_clock);
+    byte_zero = $realtime;
+
+    fork
+      // Stop after byte 0, or send the other seven bytes on through the reset
+      begin
+        for (int b = 1; b < (tail ? 8 : 1); b++) begin
+          #(RING_DRIVE);
+          ring_in_data = ring_tx[0][b];
+          @(posedge ring_clock);
+        end
+        #(RING_DRIVE);
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'(noise());
+        ring_in_ignored = 1'b0;
+      end
+
+      // Pulse the four pins, counting the clk_core edges inside
+      begin
+        #(byte_zero + fall - $realtime);
+        edges = core_cycle;
+        pulse_capture_resets(width * core_period, tail);
+        edges = core_cycle - edges;
+      end
+    join
+    shape = $sformatf("pins low for %0.1f clk_core cycles (%0d edges) from %0.1f ns after byte 0%s", width, edges, fall,
+                      tail ? string'(", tail sent on") : string'(""));
+
+    // Read ID in the first cycle after the pins rise, in the first cycle after the tail, or later. With no edge
+    // inside the pulse, the first cycle after it follows byte 0 at once, and a frame there would break the idle
+    // cycle that the ring needs between frames. It starts one cycle later.
+    if (tail)
+      ring_wait();
+    else if (!prompt)
+      repeat (CAPTURE_LATE_CYCLES) ring_wait();
+    else if (edges == 0)
+      ring_wait();
+    first = ring_in_total;
+    ring_drive(1);
+    ring_collect(first, 1);
+    status = reply_status(reply_slot(1));
+    result = reply_data(reply_slot(1));
+    if (!(status == 8'h40 && result == id) && !(prompt && status == 8'h60 && result == 32'h0))
+      fail($sformatf("read of ID %s after a capture-mode reset answered %02h with %08h (%s)",
+                      prompt ? string'("in the first free cycle") : tail ? string'("right after the tail")
+                      : string'("started later"), status, result, shape));
+
+    // Read ID again, which must be answered
+    ring_access(1'b0, REG_ID, 32'h0, status, result);
+    if (status != 8'h40 || result != id)
+      fail($sformatf("second read of ID after a capture-mode reset answered %02h with %08h (%s)", status, result,
+                      shape));
+
+    // Count the rounds that let bytes of the lost frame out
+    if (ring_lost_bytes != lost) begin
+      if (leaks < 4)
+        fail($sformatf("%0d bytes of the frame lost in a capture-mode reset left on ring_out (%s)",
+                        ring_lost_bytes - lost, shape));
+      leaks++;
+    end
+    $display("%0.3f us: capture-mode reset, %s, %0d bytes of the lost frame left%s", $realtime / 1000.0, shape,
+             ring_lost_bytes - lost, !prompt ? string'("") : edges == 0 ? string'(", read in the second cycle after")
+             : string'(", read in the first cycle after"));
+  endtask
+
+  task automatic capture_reset_sweep();
+    int leaks;
+    int rounds;
+    leaks = 0;
+    rounds = 0;
+    enter_test_mode();
+    ready_percent = 100;
+    for (int f = 0; f < CAPTURE_FALLS; f++) begin
+      for (int w = 0; w < CAPTURE_WIDTHS; w++) begin
+        capture_round(capture_fall_ns[f], capture_width[w], 1'b0, 1'b1, leaks);
+        capture_round(capture_fall_ns[f], capture_width[w], 1'b0, 1'b0, leaks);
+        rounds += 2;
+      end
+    end
+
+    // Let the reset fall after byte 0 to byte 3, with the tail still to come after the release
+    for (int k = 0; k < CAPTURE_TAIL_FALLS; k++) begin
+      for (int w = 0; w < CAPTURE_TAIL_WIDTHS; w++) begin
+        capture_round(k * core_period + CAPTURE_TAIL_FALL_NS, capture_tail_width[w], 1'b1, 1'b0, leaks);
+        rounds++;
+      end
+    end
+    $display("%0.3f us: %0d capture-mode resets against a ring frame, %0d let bytes of it leave, %0d bytes in all",
+             $realtime / 1000.0, rounds, leaks, ring_lost_bytes);
+    if (leaks > 0)
+      fail($sformatf("%0d of %0d capture-mode resets let bytes of a lost ring frame leave", leaks, rounds));
+    final_checks(1'b1);
+  endtask
+
   task automatic run_reset_ring();
     int first;
     ready_percent = 100;
@@ -1789,6 +2105,7 @@ module csc_reduction_tb;
       end
     join
     final_checks(1'b1);
+    capture_reset_sweep();
   endtask
 
   task automatic run_lanes();
