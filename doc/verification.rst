@@ -396,8 +396,9 @@ crossings changed the text of both lines.
      - The pointer is read only by the fetch test, which runs in normal mode while ``core_alive`` (``far_open`` of the
        link crossing) is high. The first edge that sees ``core_alive`` low puts the framer in flush mode, and flush mode
        ends only on an edge on which ``core_steady`` is high. That same edge loads the pointer from its synchronizer.
-       From then on ``core_steady`` equals ``core_alive``, because its four-edge history stays full while ``core_alive``
-       stays high, so every edge in normal mode loads the pointer from the synchronizer again. The edge that sees
+       From then on ``core_steady`` equals ``core_alive``, because its count of six edges since the link side's own
+       reset stays full until the next ``rst_lnk_n``, which resets the framer too, so every edge in normal mode loads
+       the pointer from the synchronizer again. The edge that sees
        ``core_alive`` low loads the held value, but it also starts flush mode. So the held value is never read, and
        since the pointer's next value never depends on its own, no other register sees it. After ``rst_lnk_n`` the
        framer leaves reset in normal mode with ``core_alive`` low, so it enters flush mode before it can fetch, and in

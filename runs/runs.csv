@@ -68,3 +68,6 @@ run E place (reset repair RTL of eaf5ee9; 1.0 flow scripts; empty build folder),
 run E route (global route -10.404 ns before the stage's repair; 47095 violations to 0; 4318 diodes),route,24,41963,,-0.031,-0.048,0.110,0,0,reset_repair.rst
 "sign-off run E (make signoff at aec7526: SIGNOFF PASS, 29 checks; clock-pin slew 128.85 ps at tt; clk_core 3.104 / 0.481 ns)",signoff,24,42107,706822,0.268,0,0.093,,0,reset_repair.rst
 "sign-off run E with the reset bench cases (make signoff at a165aa9: SIGNOFF PASS, 29 checks; same figures; same six mutant survivors)",signoff,24,42107,706822,0.268,0,0.093,,0,reset_repair.rst
+run F place (RTL of 5af3324: crossing round trip and test-mode ring input; 1.0 flow scripts),place,24,42137,,-0.471,-1.864,0.246,,,reset_timing.rst
+run F route (global route -3.064 ns before the stage's repair),route,24,42137,,-0.057,-0.057,0.127,0,0,reset_timing.rst
+"sign-off run F (make signoff at 787b8c9: SIGNOFF PASS, 29 checks; clk_core 3.237 / 0.585 ns; same six mutant survivors)",signoff,24,42129,706937,0.187,0,0.080,,0,reset_timing.rst

@@ -4,8 +4,9 @@ csc_reduction is the cathode-strip cluster and segment reduction engine of a CSC
 event it stores eight 12-bit time samples of each strip on six chamber layers, finds charge clusters on each layer,
 links them across the layers into segments along five slope roads, and sends only the strips near a segment on a
 32-bit valid/ready link. It is one flat sky130 block (sky130_fd_sc_hd) clocked at 75 MHz, with eight SRAM macros,
-four clocks, a planned clk_core trunk with eight regional clock gates, and a scan shift mode. Release 1.0.1 repairs the
-reset faults of release 1.0 at its clock-domain crossings, on a new layout.
+four clocks, a planned clk_core trunk with eight regional clock gates, and a scan shift mode. Release 1.0.1 repaired the
+reset faults of release 1.0 at its clock-domain crossings, and release 1.0.2 shortens the crossings' return after a
+core reset and flushes the ring node's input in capture mode, on a new layout.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -15,17 +16,74 @@ reset faults of release 1.0 at its clock-domain crossings, on a new layout.
 |---|---|---|---|---|
 | 1.0 | 6e3a72f | bd37585 | run D (*Closure of the open sign-off items*), and a clean checkout of 6e3a72f rebuilt with `make signoff` | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks |
 | 1.0.1 | a165aa9, RTL of eaf5ee9 | eaf5ee9 (1.0's flow scripts) | run E (*Reset repair at the crossings*) | SIGNOFF PASS, 29 checks (`make signoff` at commit a165aa9, and before at aec7526) |
+| 1.0.2 | 787b8c9, RTL of 5af3324 | 5af3324 (1.0's flow scripts) | run F (*Crossing round trip and capture-mode ring reset*) | SIGNOFF PASS, 29 checks (`make signoff` at commit 787b8c9) |
 | 1.1 | not released, deferred | b3cff2d | strip mask ECO on the 1.0 database, trials 1 to 18 (*Strip mask ECO*) | not signed off; deferred behind the reset repair |
 
-The figures below come from commit a165aa9 (run E and its sign-off with the whole bench) unless a run names another.
+The figures below come from commit 787b8c9 (run F and its sign-off with the whole bench) unless a run names another.
 
-## Status of release 1.0.1
+## Status of release 1.0.2
 
-Release 1.0.1 carries the repair of the reset faults at the lane, link and register crossings and the sustained
-workload figure. Its RTL is that of commit eaf5ee9; the commits after it change the testbench, the documents, the
-sign-off configuration and the project's checks.
+Release 1.0.2 is release 1.0.1 with two reset faults repaired. Its RTL is that of commit 5af3324; the commits after
+it change the testbench, the documents and the run records. **Signed off.**
 
 Closed:
+
+* `ttc_busy` falls within 10 clk_smp cycles after a short `rst_core_n` again (1.0.1: up to 10.9). The core takes the
+  far synchronizer's output back without a further flop, the far side waits its six edges only after its own reset,
+  and the lane crossing opens in the cycle in which the record queue is empty. The crossings stay synchronous levels
+  from flops, and no repair of 1.0.1 is given up.
+* In capture mode a short reset of the four pins no longer lets a byte of a lost ring frame leave: a mark beside each
+  of the node's input stages clears with the pin in test mode, while the stages' frame history still follows the pin,
+  so the tail of a frame that began before the reset is dropped as in functional mode. The other registers without
+  reset were read for the same reliance on the synchronizers' two-edge release, and none other carries a frame or
+  valid flag.
+* Bench cases, written from the specification by an engineer who did not write the RTL (commit 6bbfda2): 450
+  `rst_core_n` pulses of 2 to 200 ns at 25 phases of clk_smp and 8 of clk_core in the `reset_core` run, and 112
+  capture-mode resets of the four pins against a ring read, 24 with the tail sent on, in the `reset_ring` run. On the
+  RTL of 1.0.1 both runs fail (58 of 450 falls late, at most 10.90 cycles; 55 of 112 resets let bytes out); on
+  commit 5af3324 both pass, with the latest fall 7.90 clk_smp cycles after the release.
+* Run F: a new layout of that RTL from synthesis on with the 1.0 flow scripts (`make finish handoff`, 1 h 51 min on 8
+  threads). `make signoff` at commit 787b8c9 ended on **SIGNOFF PASS csc_reduction: 29 passed** (not applicable:
+  frozen, rebuilt, levels, faults, record; figures written to `runs/signoff.csv`), with the project's checks passing
+  (*Crossing round trip and capture-mode ring reset*).
+* Mutants: 28 of 30 over all modules and 16 of 20 in control logic, the same six survivors as in 1.0.1, argued at the
+  ports in *Verification of csc_reduction* (arguments, not proofs).
+* Specification: back-to-back ring frames after a refused write, the count in `EVENTS` of an event sent again after
+  `rst_lnk_n`, and the integration notes' `rst_lnk_n` row (commit d334869).
+
+Open:
+
+* No sign-off item: `signoff/pending` holds no row. The DRC check does not check density (the command says so), and
+  the SRAMs are black boxes to it.
+* clk_core skew is 0.585 ns against the limit of 0.6 ns (run E: 0.481 ns); the tree was built by the same scripts.
+* The `ttc_busy` figure rests on the bench's grid of clock phases and on RTL simulation, in which every synchronizer
+  settles in one edge; no analysis bounds every phase. The far side's six-edge wait after its own reset and the core's
+  four-cycle wait after its own reset rest on reasoning about the clock periods and the synchronizers' latency, not on
+  a bench case that sweeps short far resets at every phase.
+* Capture-mode resets are run only against ring frames, with no lane or link traffic. A ring frame that starts in the
+  first cycle after a reset with no clock edge inside follows the lost byte at the pins with no idle cycle, so the
+  node takes it for that frame's tail and drops it; the specification does not settle this case (read from the RTL
+  for functional mode, simulated in capture mode).
+* The timing of clear arcs is not measured by any tool here: the sign-off command times a clear only up to its pin.
+  The reset-source check shows that no such path starts at a clock edge; it does not time the release paths, which
+  sign-off's recovery and removal checks cover.
+* Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is not
+  covered by a test, and whether the repaired crossing still allows it has not been worked out.
+* Weaknesses left alone: chain 0 holds every clk_smp flop and is 1,833 flops long, a fifth longer than the others,
+  and its links between the clk_smp regions have no lockup latch (review row D3); a trigger source that sends a start
+  in every cycle until it sees `ttc_busy` high loses the starts beyond the four slots, which `DROPPED` counts; a
+  stream of four-segment events is held back by `ttc_busy` at every `STRIPS` (*Plan of csc_reduction*, Throughput);
+  the route stage's global-route estimate read -3.1 ns in run F (-10.4 ns in run E) before its own repair, and the
+  paths were not read; the ECO splits a slow net other than a tie net with a chain towards the middle of its loads,
+  which would not serve loads spread far apart (no such net is left); the tag v1.0 exists only in the local
+  repository.
+
+## Release 1.0.1
+
+Release 1.0.1 carried the repair of the reset faults at the lane, link and register crossings and the sustained
+workload figure. Its RTL is that of commit eaf5ee9, and run E its layout.
+
+Closed in 1.0.1:
 
 * A start followed within about two clk_smp cycles by `rst_smp_n` now leaves the link as a cut event or is counted in
   `DROPPED`: the lane write pointers survive `rst_smp_n`, and the controller drains the queued records before it opens
@@ -60,26 +118,6 @@ Closed:
   specification), with the figures of the repaired design.
 * CI (`.ci/run` on a clean clone of 7b30c94, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 10.0
   minutes.
-
-Open:
-
-* No sign-off item: `signoff/pending` holds no row. The DRC check does not check density (the command says so), and
-  the SRAMs are black boxes to it.
-* The timing of clear arcs is not measured by any tool here: the sign-off command times a clear only up to its pin.
-  The reset-source check shows that no such path starts at a clock edge; it does not time the release paths, which
-  sign-off's recovery and removal checks cover.
-* The four-edge wait after a far reset and the four-cycle wait after a core reset rest on reasoning about the clock
-  periods and the synchronizers' latency, not on a bench case: the bench runs fixed clock phases, so short far resets
-  at every phase are not swept.
-* Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is not
-  covered by a test, and whether the repaired crossing still allows it has not been worked out.
-* Weaknesses left alone: chain 0 holds every clk_smp flop and is 1,832 flops long, a fifth longer than the others,
-  and its links between the clk_smp regions have no lockup latch (review row D3); a trigger source that sends a start
-  in every cycle until it sees `ttc_busy` high loses the starts beyond the four slots, which `DROPPED` counts; a
-  stream of four-segment events is held back by `ttc_busy` at every `STRIPS` (*Plan of csc_reduction*, Throughput);
-  the route stage's global-route estimate read -10.4 ns before its own repair brought it to -0.031 ns, and the path
-  was not read; the ECO splits a slow net other than a tie net with a chain towards the middle of its loads, which
-  would not serve loads spread far apart (no such net is left); the tag v1.0 exists only in the local repository.
 
 ## Release 1.1: strip mask (deferred)
 
@@ -149,39 +187,42 @@ Open:
 
 ## Targets and results
 
-Release 1.0.1, run E. Measured at the slow corner (ss, 1.60 V, 100 C, 5% derates) with parasitics extracted from the
+Release 1.0.2, run F. Measured at the slow corner (ss, 1.60 V, 100 C, 5% derates) with parasitics extracted from the
 final layout unless stated. Figures that rest on the typical-only SRAM views (power, SRAM read and write paths, the
-macros' share of the drop) are estimates. Release 1.0's figures (run D) are in *Closure of the open sign-off items*
-and in `runs/signoff.csv` of commit 6e3a72f.
+macros' share of the drop) are estimates. Release 1.0.1's figures (run E) are in *Reset repair at the crossings*, and
+release 1.0's (run D) in *Closure of the open sign-off items*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cells | about 40,000 (ceiling 80,000) | 41,963 synthesized, 39,766 logic cells and 12,403 registers in the sign-off count | run E sign-off |
-| Die | 2,740 x 2,280 um (6,247,200 um2, locked goal) | 2,740 x 2,280 um | run E sign-off (goals) |
-| Utilization | 44% at the floorplan | 45.3% of the core less the keep-out at the end | run E `make check-utilization` |
-| Event cycles per strip | at most 15.0 | 14.97 (359.26 cycles between trailers at 24 strips, against the lanes' 359.29) | run E sign-off (bench `test=workload`) |
-| Road association | at most 14 cycles | 11 | run E sign-off (bench) |
-| Setup slack, func | no negative slack | +0.268 ns (ss), +3.780 ns (tt), +5.059 ns (ff) | run E sign-off |
-| Hold slack, func | no negative slack | +0.464 ns (ss), +0.184 ns (tt), +0.093 ns (ff) | run E sign-off |
-| Setup and hold slack, shift | no negative slack | setup +15.078 ns (ss), hold +0.502 (ss), +0.184 (tt), +0.093 ns (ff) | run E sign-off |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.104 ns, 0.481 ns | run E `make check-clock` |
-| Gate arrival from the pin | 2.0 ns | 0.659 to 0.677 ns | run E `make check-clock` |
-| Gated share of clk_core flops | at least 85% | 89.0% | run E `make check-gating` |
-| Other domains insertion, skew | 3.5 ns, 0.8 ns | clk_smp 3.068, 0.577 ns; clk_lnk 1.837, 0.178 ns; clk_ring 2.312, 0.277 ns | run E `make check-clock` |
-| Clock-pin slew at tt | 150 ps | 128.85 ps, 0 of 12,423 pins over | run E sign-off (clocks) |
-| Slew, capacitance, fanout | library and SDC limits | 0 pins over; worst slew 0.81 ns at ss on an SRAM address pin | run E sign-off (electrical) |
-| Static IR drop | 3% per rail | 0.22% (3.97 mV) on VDD, 0.21% on VSS, estimate | run E sign-off |
-| Power (typical, workload) | none | 97.3 mW with the sustained workload of 40 events (run D read 79.6 mW on 14 shorter events), about 51.0 mW of it in the SRAMs, estimate | run E sign-off |
-| DRC, LVS, antennas | none | 0, clean, 0 | run E sign-off |
-| Scan | eight chains at 25 MHz | 8 chains of 1,494 to 1,832 flops, 20 lockup latches, shift passes | run E `make scan-shift` |
-| Reset sources | no clock-edge path through a clear arc | 3,421 clear and set pins, driven only from reset pins, `test_mode`, ties and reset synchronizers | run E `make check-resets` |
+| Cells | about 40,000 (ceiling 80,000) | 42,137 synthesized, 39,808 logic cells and 12,408 registers in the sign-off count | run F sign-off |
+| Die | 2,740 x 2,280 um (6,247,200 um2, locked goal) | 2,740 x 2,280 um | run F sign-off (goals) |
+| Utilization | 44% at the floorplan | 45.3% of the core less the keep-out at the end | run F `make check-utilization` |
+| Event cycles per strip | at most 15.0 | 14.97 (359.26 cycles between trailers at 24 strips, against the lanes' 359.29) | run F sign-off (bench `test=workload`) |
+| Road association | at most 14 cycles | 11 | run F sign-off (bench) |
+| `ttc_busy` after `rst_core_n` | low within 10 clk_smp cycles of the release | at most 7.90 cycles over 450 pulses of 2 to 200 ns | run F sign-off (bench `test=reset_core`) |
+| Setup slack, func | no negative slack | +0.187 ns (ss), +3.981 ns (tt), +5.204 ns (ff) | run F sign-off |
+| Hold slack, func | no negative slack | +0.545 ns (ss), +0.218 ns (tt), +0.110 ns (ff) | run F sign-off |
+| Setup and hold slack, shift | no negative slack | setup +15.158 ns (ss), hold +0.438 (ss), +0.173 (tt), +0.080 ns (ff) | run F sign-off |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.237 ns, 0.585 ns | run F `make check-clock` |
+| Gate arrival from the pin | 2.0 ns | 0.655 to 0.675 ns | run F `make check-clock` |
+| Gated share of clk_core flops | at least 85% | 89.0% | run F `make check-gating` |
+| Other domains insertion, skew | 3.5 ns, 0.8 ns | clk_smp 3.197, 0.508 ns; clk_lnk 1.738, 0.259 ns; clk_ring 2.315, 0.346 ns | run F `make check-clock` |
+| Clock-pin slew at tt | 150 ps | 129.60 ps | run F sign-off (clocks) |
+| Slew, capacitance, fanout | library and SDC limits | 0 pins over | run F sign-off (electrical) |
+| Static IR drop | 3% per rail | 0.25% (4.53 mV), estimate | run F sign-off |
+| Power (typical, workload) | none | 97.3 mW with the sustained workload of 40 events, about 51.0 mW of it in the SRAMs, estimate | run F sign-off |
+| DRC, LVS, antennas | none | 0, clean, 0 | run F sign-off |
+| Scan | eight chains at 25 MHz | 8 chains of 1,494 to 1,833 flops, 21 lockup latches, shift passes | run F `make scan-shift` |
+| Reset sources | no clock-edge path through a clear arc | 3,426 clear and set pins, driven only from reset pins, `test_mode`, ties and reset synchronizers | run F `make check-resets` |
 
 ## RTL
 
-The RTL was frozen at commit 6b49c7d (`rtl/` of commit 0929df7) and changed twice since: at commit 0a85c42 the trigger
+The RTL was frozen at commit 6b49c7d (`rtl/` of commit 0929df7) and changed three times since: at commit 0a85c42 the trigger
 record queue into clk_core gained eight entries instead of two, because the bench run `triggers` failed with two (run
-record *Closure of the open sign-off items*), and at commits e512a78 and eaf5ee9 the crossings were repaired for resets
-of one domain alone (run record *Reset repair at the crossings*). An RTL change needs a reason from a report, a review
+record *Closure of the open sign-off items*), at commits e512a78 and eaf5ee9 the crossings were repaired for resets
+of one domain alone (run record *Reset repair at the crossings*), and at commit 5af3324 their return after a core reset
+was shortened and the ring node's input flushed in capture mode (run record *Crossing round trip and capture-mode ring
+reset*). An RTL change needs a reason from a report, a review
 or a failing test, and the die stays 2,740 x 2,280 um.
 
 ## Using the repository
