@@ -50,6 +50,8 @@ Closed:
   ports in *Verification of csc_reduction* (arguments, not proofs).
 * Specification: back-to-back ring frames after a refused write, the count in `EVENTS` of an event sent again after
   `rst_lnk_n`, and the integration notes' `rst_lnk_n` row (commit d334869).
+* CI (`.ci/run` on a clean clone of 3290efb, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 9
+  minutes.
 
 Open:
 
