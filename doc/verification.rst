@@ -167,9 +167,9 @@ Choose a run with ``+test=NAME``. Each run starts with all four resets asserted 
        other events held before the reset are lost, and none of them may start on the link more than 4 ``clk_lnk``
        cycles after the reset. The reset also cuts an event on the lanes and is held until the lanes have sent it
        whole, and that event must not reach the link. A ring read during the reset is answered not ready, a read
-       that starts in the first ``clk_ring`` cycle after it may be answered or refused as not ready, and the next
-       read must be answered. A ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls must
-       start an event with the reset settings, then the settings are written again.
+       that starts in the first ``clk_ring`` cycle after it is answered, and the next read must be answered. A
+       ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls must start an event with the
+       reset settings, then the settings are written again.
 
        Then three sweeps of short core resets. Reads of ``ID`` and ``WINDOW`` (written to 9 before each read) meet
        ``rst_core_n`` low for 5, 40 or 200 ns, falling 3.05 to 4.4 and 12.05 to 13.4 ``clk_ring`` cycles after the
@@ -309,8 +309,8 @@ together in capture mode.
        on the link and an event behind it. Then 2 to 200 ns long on an idle block, at many phases of both clocks
      - ``lane_start`` sampled on the first ``clk_smp`` edge after ``ttc_busy`` falls starts an event.
        ``ttc_busy`` falls within 10 ``clk_smp`` cycles of the release. A ring read
-       that starts in the first ``clk_ring`` cycle after the release may be refused as not ready, since the ring
-       port shows no end of a core reset, and the next read must be answered.
+       that starts in the first ``clk_ring`` cycle after the release is answered, and the next read must be
+       answered.
    * - ``rst_lnk_n``
      - ``reset_link``
      - in mid-event, three cycles after a trailer, and with four events waiting behind ``link_ready`` low
@@ -457,8 +457,10 @@ What is not covered
   waiting. A source that stops later than in the first cycle of ``ttc_busy`` high is not run.
 * A ``DROPPED`` write in the cycle of a drop, and a register written while an event uses it, are not exercised,
   because their order is free.
-* ``EVENTS`` is not compared after a link reset, since a repeated event may count twice. After a core reset it may
-  count the events held at the reset whose trailer left after it, or not.
+* ``EVENTS`` is not compared in runs with a link reset. In runs with a core reset the bench takes the count after
+  the reset with or without the events held at the reset whose trailer left after it, so it does not hold ``EVENTS``
+  to the count of the interface's register table there.
+* A ring read in the first ``clk_ring`` cycle after ``rst_core_n`` is not held to a normal answer.
 * An event that a core reset cuts on the lanes, or that the reset catches before it reaches the link, is only
   required not to reach the link.
 * The flush rounds allow the event behind the held trailer to start on the link within 4 ``clk_lnk`` cycles of the
