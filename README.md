@@ -50,6 +50,9 @@ Closed:
   ports in *Verification of csc_reduction* (arguments, not proofs).
 * Specification: back-to-back ring frames after a refused write, the count in `EVENTS` of an event sent again after
   `rst_lnk_n`, and the integration notes' `rst_lnk_n` row (commit d334869).
+* *Verification of csc_reduction* no longer states behaviour that the interface rules out for `EVENTS` after a
+  reset and for a ring read in the first clk_ring cycle after `rst_core_n`; it says what the bench checks there
+  (commit b2bfcb4, documents only).
 * CI (`.ci/run` on a clean clone of 3290efb, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 9
   minutes.
 
@@ -69,6 +72,10 @@ Open:
 * The timing of clear arcs is not measured by any tool here: the sign-off command times a clear only up to its pin.
   The reset-source check shows that no such path starts at a clock edge; it does not time the release paths, which
   sign-off's recovery and removal checks cover.
+* The bench does not hold `EVENTS` to the register table's count after a reset: after a core reset it takes the
+  count with or without the events held at the reset whose trailer left after it, and after a link reset it does
+  not compare it. Nor does it hold a ring read in the first clk_ring cycle after `rst_core_n` to a normal answer
+  (*Verification of csc_reduction*, What is not covered).
 * Review row E2 (a `rst_core_n` pulse shorter than three clk_ring cycles can repeat the last register write) is not
   covered by a test, and whether the repaired crossing still allows it has not been worked out.
 * Weaknesses left alone: chain 0 holds every clk_smp flop and is 1,833 flops long, a fifth longer than the others,
