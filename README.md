@@ -53,7 +53,7 @@ Closed:
 * *Verification of csc_reduction* no longer states behaviour that the interface rules out for `EVENTS` after a
   reset and for a ring read in the first clk_ring cycle after `rst_core_n`; it says what the bench checks there
   (commit b2bfcb4, documents only).
-* CI (`.ci/run` on a clean clone of 3290efb, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 9
+* CI (`.ci/run` on a clean clone of 131e100, empty environment and HOME, 6 threads): 5 passed, 0 failed, in 8
   minutes.
 
 Open:
